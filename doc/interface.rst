@@ -156,8 +156,10 @@ that reserved room in the top's 128-entry FIFO.
    * - 63:62
      - channel
 
-Records of one channel leave in the order of their sequence numbers. The
-order between channels is free.
+Records of one channel leave in the order of their sequence numbers. Events
+found in one cycle are numbered bank by bank in ascending bank order, and
+within a state write in ascending codeword order. The order between channels
+is free.
 
 AHB-Lite
 ~~~~~~~~
@@ -167,7 +169,8 @@ other size, an unaligned address and an unmapped address end with a two-cycle
 ERROR response. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
 ignored, so a burst is taken as a sequence of single transfers. IDLE and BUSY
 transfers get a zero-wait OKAY. Registers in the ``hclk`` domain answer with no
-wait state. Every other access crosses to the ``clk`` domain through the
+wait state, except in the first cycles after ``hresetn`` (see "Reset of one
+domain alone"). Every other access crosses to the ``clk`` domain through the
 configuration bridge and is answered with wait states (about 6 ``hclk``
 cycles, more for a slice memory).
 
@@ -523,8 +526,10 @@ State word ``{row[6:0], group[5:3]}`` holds codeword ``group[2:0]`` at bits
 ``8*group[2:0] + 7`` to ``8*group[2:0]``. When no drop counter is non-zero,
 the state memory equals the merge of every applied beat since the last sweep.
 
-A codeword whose state changes to 0x40 is an *event*. A codeword gives at most
-one event between sweeps, so the events equal the codewords that hold 0x40.
+A codeword whose state changes to 0x40 in a merge is an *event*. A codeword
+gives at most one event between sweeps, so the events equal the codewords that
+hold 0x40. Host writes of the state memory are for test: they give no event,
+and a codeword that the host sets back to 0x00 can give a second one.
 Each event:
 
 - adds one to the tally of its column group ``group[9:0]``, 16 bits,
@@ -616,8 +621,9 @@ their values.
 ``ahb_hreadyout`` is high. The ``clk`` side finishes a request in flight and
 discards its answer. Capture, pass/fail and records go on. The AHB slave takes
 ``hresetn`` as a synchronous reset, so a transfer in the first cycle after the
-release is registered; it is held with wait states until the bridge has left
-reset.
+release is registered. Every transfer, to ``hclk`` registers too, is then held
+with wait states until the bridge has left reset and its acknowledge is low,
+so a stale acknowledge never answers a new request.
 
 After ``rst_n``, the state memories are unswept (``STATUS[5]``), the tally and
 row memories are uncleared (``STATUS[6]``) and the repair table is uncleared
@@ -627,8 +633,11 @@ or table clear.
 Slice ports
 -----------
 
-The slice is a hardened partition. Each port is registered on both sides of
-its boundary, in the slice and in the top.
+The slice is a hardened partition. Each port between the slice and the top's
+logic is registered on both sides of the boundary, in the slice and in the
+top. The capture bus goes from the top's pins straight to the slice's capture
+register, because a top register there would add a pass/fail stage and leave
+the capture budget no path. Clock, scan and test inputs are not registered.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,179 @@
+Cervia-RA design review
+=======================
+
+The plan (Cervia-RA plan) was reviewed by reading, by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, and reported only faults
+that they could show. The plan was fixed after each review. Rows DR-1 to DR-9
+come from the first review, and rows R2-1 to R2-6 from a second review of the
+fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - An entry allocated at t with its bank idle read at t+1 and merged at
+       t+3, the cycle in which beat 3 of the burst arrives. With bit 2 failing
+       in beat 0 and bit 98 of the same codeword in beat 3, the second bit is
+       lost (no event, tally, row count or record), or a second entry doubles
+       the tally and row traffic.
+     - high
+     - An entry reads no earlier than t+2 and merges at t+4 or later. Beats hit
+       only up to the cycle before the merge. A later beat allocates a new
+       entry, whose read is answered from the pending write.
+     - ``+test=coalesce``: two bits of one codeword in two beats of a burst,
+       and bursts back to back to one state word.
+   * - DR-2
+     - Only the farthest slice had a second pass/fail register (six cycles
+       against five). A fail on channel 3 alone shows pass for its cycle and
+       fail for the next, and ``pf_valid`` doubles.
+     - high
+     - All four paths have the same depth. A further stage goes on all four
+       or after the OR.
+     - The pass/fail monitor of every run, which checks the latency, and
+       ``+test=coalesce``, in which one channel fails only on its last
+       beat.
+   * - DR-3
+     - A ready registered on both sides of the slice boundary judged a stale
+       cycle: record A0 arrived twice and A3 never, and no counter saw it.
+     - high
+     - Credit link with ``rec_credit``. At most one credit a cycle, only with
+       FIFO room for all credits in flight, and ``rec_valid`` alone is a
+       transfer.
+     - ``+test=records``: ``rec_ready`` held low and toggled at random
+       under heavy events, each record delivered once or counted as
+       dropped.
+   * - DR-4
+     - A sweep was accepted and capture enabled 40 cycles later. A beat set
+       word 200, the sweep then zeroed it and a later uncorrectable codeword
+       was lost. A sweep during a solve zeroed what the solver read, and the
+       solver overwrote a table entry that AHB had just written.
+     - high
+     - Busy flag a slice (sweep, band clear, hold). Capture enable and
+       commands end with ``cfg_err`` while it is set. The solver holds all
+       four slices and the table port, and AHB table accesses during a pass
+       end with ERROR.
+     - ``+test=collisions``: capture enable during a sweep, a sweep and
+       table accesses during a solver pass, each refused with memory
+       unchanged.
+   * - DR-5
+     - Map and region registers behind clock gates enabled only by the write
+       strobe got no clock during ``rst_n``, so they never reset, and gate
+       simulation from a random start failed.
+     - high
+     - A gate in front of registers with a reset value is enabled by the
+       write strobe or the reset.
+     - ``+test=maps``: the maps and region registers read their reset
+       values after a reset. Gate simulation of every run from random
+       starts in the sign-off.
+   * - DR-6
+     - With ``rst_n`` low alone, perhaps with ``clk`` stopped, an AHB read of
+       a slice register waited for an acknowledge that never came, so the
+       fabric hung, and the stale request ran after the release.
+     - high
+     - ``rst_n`` is also synchronized into ``hclk``. While it is seen,
+       accesses that need ``clk`` end with ERROR, and the bridge waits for
+       its acknowledge to be low before the next request.
+     - ``+test=clk_reset``: ``rst_n`` alone during traffic and during a
+       bridged access, with ``clk`` running and stopped, and an access right
+       after the release.
+   * - DR-7
+     - Tallies outlive the region sweep, so a column pass after each region
+       found the same column again (four duplicates a solve, a full table
+       after 64). A table clear tied to the sweep erased entries loaded over
+       AHB.
+     - high
+     - The repair domain is a row band of 16 regions, with tallies and row
+       counts cleared by a band clear. The solver runs once a band with
+       separate row and column commands, and the table clear is a command of
+       its own.
+     - ``+test=band``: three regions of one band with a column fault across
+       them, one column repair, and entries preloaded over AHB kept.
+   * - DR-8
+     - ``spare_rows`` 2, ``spare_cols`` 1. Rows 3 and 5 fail in groups 0 and
+       1 and take both spare rows. Rows 9 and 11 fail in group 4 (tally 2,
+       not over 2), so no column repair is listed, although one is now
+       needed.
+     - medium
+     - None in hardware. The iterated analysis needs the column list of each
+       row, which the region sweep discards. The solver is specified as
+       first-pass must-repair and reports the spares used against the budget.
+     - ``+test=repair``: this case, expecting the first-pass result and the
+       reported usage.
+   * - DR-9
+     - A new state word on every beat, with two failing bits in each
+       codeword, gives events in one tally word and one row word every cycle,
+       twice the capacity of a single-port memory. The plan had no queue or
+       counter for events.
+     - high
+     - Pending-increment queues with drop counters and sticky flags. The
+       sustained rate is stated for BL16 bursts, under which each memory is
+       at most half busy. Any loss outside that is counted.
+     - ``+test=density``: bursts at full uncorrectable density with no
+       drops, then a new word on every beat with counters and memories as
+       the model gives. ``+test=workload`` measures the sustained rate.
+   * - R2-1
+     - Credits that never expired collected in idle slices. With one failing
+       channel, after about 42 records the three idle slices held all 128
+       credits and every further record was dropped. Stored credits also let
+       four slices send in one cycle into a FIFO with one write port.
+     - high
+     - A credit is valid for one fixed cycle and lapses if the slice has no
+       record. The top reclaims it after the round trip, and all four links
+       have the same latency.
+     - ``+test=records``: channel 0 alone for 300 events, every record
+       delivered, and all four channels sending, each record written
+       once.
+   * - R2-2
+     - Tally or row updates to words A, B, A in successive cycles: the second
+       A read before the first A was written and merged while the write
+       register held B, so an increment was lost with all drop counters at
+       zero.
+     - high
+     - Fixed in the tally and row pipelines. Updates start on alternate
+       cycles and a same-word update takes the write register, which is
+       exact for any sequence.
+     - ``+test=coalesce``: events on tally and row words in successive
+       cycles, memories against the model with the drop counters at zero.
+   * - R2-3
+     - Asynchronously asserted synchronizer outputs were used as synchronous
+       resets and as the ``hclk`` status, so they changed inside other
+       registers' setup windows. A lost access could get OKAY, and
+       ``rec_valid`` and ``pf_valid`` could go metastable toward the
+       neighbours.
+     - high
+     - Each reset synchronizer is followed by two ordinary flip-flops of the
+       destination domain before any use.
+     - The sign-off's crossings check, and ``+test=clk_reset`` and
+       ``+test=ahb_reset`` (resets during traffic and bridged accesses).
+   * - R2-4
+     - The top's IR-drop check had no load for the four slices (72 mW of
+       SRAMs plus their cells), so its figure would be far too low.
+     - high
+     - Open. The sign-off takes a hardened block's power from the block's own
+       run at the top by default, which the first top run must confirm.
+     - First top sign-off run, power and IR-drop checks.
+   * - R2-5
+     - An AHB write in the first cycle after ``hresetn`` rose was lost with
+       an OKAY response, because the slave was still held by its reset
+       synchronizer.
+     - high
+     - The AHB slave takes ``hresetn`` as a timed synchronous reset and holds
+       such a transfer with wait states until the bridge leaves reset.
+     - ``+test=ahb_reset``: a write in the first cycle after an ``hresetn``
+       release, checked by a read back.
+   * - R2-6
+     - The first failing column group of a row cannot follow beat order once
+       beats are coalesced and written in any order, so the stored group
+       depended on timing.
+     - medium
+     - Fixed in the specification: the lowest-numbered failing group of the
+       row, kept as a minimum in every update.
+     - ``+test=coalesce``: events on one row in either group order, the
+       lowest group kept.

@@ -223,8 +223,8 @@ Top registers
    * - 0x100
      - ``SOLVER_CMD``
      - WO
-     - [0] row pass, [1] column pass, [2] table clear; exactly one bit set;
-       ERROR while the solver is busy
+     - 1 row pass, 2 column pass, 4 table clear; any other value, or a
+       command while the solver is busy, ends with ERROR; reads return 0
    * - 0x104
      - ``SOLVER_STATUS``
      - RO
@@ -263,7 +263,11 @@ Top registers
      - [0] solver done, [1] solver error (slice error or table full)
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in
-both. Reset values are zero except where stated.
+both. Reset values are zero except where stated. A write to a read-only
+register ends with ERROR. ``SOLVER_STATUS[1]`` clears when the next command
+starts, and bits 3 to 5 and ``NOT_PLACED`` at the start of each pass. The
+budget bits are recomputed at the end of each pass of their kind, against
+``SPARE`` at that time.
 
 Repair table
 ~~~~~~~~~~~~
@@ -408,7 +412,7 @@ the word address.
    * - 0x015
      - ``ROW_DROPS``
      - RO
-     - row updates dropped
+     - row increments dropped, one for each event
    * - 0x016
      - ``RECORDS``
      - RO
@@ -439,17 +443,24 @@ the word address.
      - word ``addr[10:1]`` = {``row[6:0]``, ``group[5:3]``}, half ``addr[0]``
 
 The counters are 32 bits, saturate at 0xFFFF_FFFF, and are cleared by reset
-and by ``CMD[2]``. Sticky flags are set with the first count of their counter
-and cleared the same way. Every address not listed answers with ``cfg_err``,
-as does a write to a read-only register.
+and by ``CMD[2]``. A clear takes effect in one cycle: counts of that cycle and
+later are kept, and the record sequence numbers restart at the same boundary.
+Sticky flags are set with the first count of their counter and cleared the
+same way. Every address not listed answers with ``cfg_err``, as does a write
+to a read-only register. Reads of ``CMD`` return 0. Reserved bits are ignored
+on writes and read as 0, and ``cfg_rdata`` is 0 on writes and refusals. The
+region registers reset to 0, so every beat is in region.
 
 Busy flag and refusals
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The busy flag (``STATUS[0]``) is set while a sweep or a band clear runs or
-``HOLD`` is set. The pipeline is idle when no beat is between the capture
-register and the memory writes and the pending-increment queues are empty. An
-access that is refused ends with ``cfg_err`` and changes nothing.
+``HOLD`` is set. The pipeline is idle when no beat sampled with capture
+enabled is between the capture register and the memory writes and the
+pending-increment queues are empty. Sweeps, band clears and host accesses do
+not make it busy. An access that is refused ends with ``cfg_err`` and changes
+nothing, so a ``CMD`` write with bit 2 and a refused bit 0 or 1 clears no
+counter.
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +476,15 @@ access that is refused ends with ``cfg_err`` and changes nothing.
      - capture enabled, pipeline not idle, sweep or band clear active
    * - ``REGION_*``, ``LANE_MAP``, ``ADDR_MAP`` write
      - busy, capture enabled or pipeline not idle
-   * - memory write
+   * - memory write, either half
      - busy, capture enabled or pipeline not idle
    * - memory read
      - sweep or band clear active, capture enabled or pipeline not idle
 
 A memory read during a hold is accepted, because the solver reads the row and
 tally memories while it holds the slice. ``CTRL`` writes of 0, ``HOLD``
-writes of 0, ``CMD[2]`` and register reads are always accepted.
+writes of 0, ``CMD[2]`` alone and register reads are always accepted. A
+``HOLD`` write of 1 while the hold is set is accepted.
 
 Memory access: a read of either half reads the memory word and returns that
 half. A write of the low half stores the data in a holding register and does
@@ -493,7 +505,8 @@ A beat is *in region* when ``(tag & region_mask) == region_match``. A beat is
 *applied* when it is valid, capture is enabled, it is in region and at least
 one lane fails. Beats of one region must share ``row[17:7]`` and
 ``group[9:6]``; the slice keeps neither in its state memory, so beats that
-differ there and share a state word alias.
+differ there and share a state word alias, and their events carry the
+column group of one of them (order free).
 
 Codeword state and events
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,9 +570,9 @@ Sweep and band clear
 ~~~~~~~~~~~~~~~~~~~~
 
 A region sweep (``CMD[0]``) writes zero to the 1,024 state words in 256
-cycles and then clears ``STATUS[5]``. A band clear (``CMD[1]``) writes zero to
-the 256 tally words and 128 row words in 256 cycles and then clears
-``STATUS[6]``. Neither touches the counters. Both set the busy flag while they
+cycles and clears ``STATUS[5]`` as it ends. A band clear (``CMD[1]``) writes zero to
+the 256 tally words and 128 row words in 256 cycles and clears
+``STATUS[6]`` as it ends. Neither touches the counters. Both set the busy flag while they
 run.
 
 Requests on one resource
@@ -574,8 +587,8 @@ Requests on one resource
      - merged; the result is the merge of all of them
    * - two beats to one word in a burst, the later one in the cycle of the
        entry's memory merge or after
-     - the later beat opens a new entry, whose read is answered from the
-       pending write
+     - the later beat opens a new entry, and its merge sees the earlier
+       entry's write
    * - beats to several words of one bank
      - the bank serves one access a cycle; order free
    * - full coalescing buffer
@@ -624,6 +637,9 @@ discards its answer. Capture, pass/fail and records go on. The AHB slave takes
 release is registered. Every transfer, to ``hclk`` registers too, is then held
 with wait states until the bridge has left reset and its acknowledge is low,
 so a stale acknowledge never answers a new request.
+
+With ``clk`` stopped and ``rst_n`` high, accesses that need the ``clk``
+domain wait, and after ``hresetn`` every access waits, until ``clk`` runs.
 
 After ``rst_n``, the state memories are unswept (``STATUS[5]``), the tally and
 row memories are uncleared (``STATUS[6]``) and the repair table is uncleared

@@ -1,0 +1,24 @@
+lassign $argv out_dir coalesce_entries
+
+source tools/synth_setup.tcl
+read_liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
+
+set_reset_inputs rst_n
+read_rtl -top cervia_slice -parameter COALESCE_ENTRIES=$coalesce_entries [lsort [glob rtl/*.v]]
+
+# the constraints source the port budget helper that lies beside the sign-off command
+read_sdc -read_dir /opt/signoff constraints/cervia_slice_func.sdc
+
+# the instantiated clock gates stay, also where an enable is constant
+set_dont_touch [get_cells -quiet -hierarchical *.u_icg]
+
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/checks.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_check_types -violators > $out_dir/design_rules.txt
+write_size_figures $out_dir/size.txt
+write_register_record $out_dir/registers.tsv
+write_netlist $out_dir/cervia_slice.v

@@ -1,0 +1,71 @@
+BUILD ?= build
+THREADS ?= 8
+COALESCE_ENTRIES ?= 8
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM := poppy sim
+VERILATE := poppy verilate
+EQUIV := eqcheck
+
+# kit views
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := $(BUILD)/kit/lib
+CELL_FAMILIES := AO INVBUF OA SEQ SIMPLE
+SS_LIBS := $(foreach flavour,RVT LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
+  $(patsubst %.gz,%,$(notdir $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*)))))
+MACRO_LIBS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32
+KIT_LIBS := $(addprefix $(LIB_DIR)/,$(SS_LIBS) $(addsuffix .lib,$(MACRO_LIBS)))
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+kit-libs: $(KIT_LIBS)
+
+# synthesis
+RTL_FILES = $(wildcard rtl/*.v)
+SLICE_SYNTH_DIR := $(BUILD)/cervia_slice/synth
+TOP_SYNTH_DIR := $(BUILD)/cervia_top/synth
+
+# the slice is built again when its parameter changes
+$(SLICE_SYNTH_DIR)/parameters: tools-parameters
+	@mkdir -p $(@D)
+	@echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" | cmp -s - $@ || echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" > $@
+
+$(SLICE_SYNTH_DIR)/cervia_slice.v: $(RTL_FILES) $(SLICE_SYNTH_DIR)/parameters constraints/cervia_slice_func.sdc \
+  tools/synth_setup.tcl tools/synth_cervia_slice.tcl | $(KIT_LIBS)
+	@sha256sum $(RTL_FILES) > $(@D)/rtl.sha256
+	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_slice.tcl $(@D) $(COALESCE_ENTRIES) 2> $(@D)/synth.log \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+
+$(TOP_SYNTH_DIR)/cervia_top.v: $(RTL_FILES) constraints/cervia_top_func.sdc \
+  tools/synth_setup.tcl tools/synth_cervia_top.tcl | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	@sha256sum $(RTL_FILES) > $(@D)/rtl.sha256
+	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_top.tcl $(@D) 2> $(@D)/synth.log \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+
+synth-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
+synth-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
+synth: synth-cervia_slice synth-cervia_top
+
+# equivalence of each synthesized level with its rtl
+equiv-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
+	BUILD=$(BUILD) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_slice $(COALESCE_ENTRIES)
+
+equiv-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
+	BUILD=$(BUILD) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
+
+tools-parameters:
+
+.PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top tools-parameters
+
+# leave the default goal to the makefile that includes this one
+.DEFAULT_GOAL :=

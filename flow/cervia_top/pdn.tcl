@@ -1,0 +1,29 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 and M6 straps over the top's own cells, M7 straps as the supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the deck wants the M6 to M7 cuts further apart than the generator puts them
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# memories: M4 stripes reached from M5
+define_pdn_grid -name memory -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram7_256x32} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid memory -layers {M4 M5}
+
+# slices: M7 straps dropped onto their M6 supply pins
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells cervia_slice -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

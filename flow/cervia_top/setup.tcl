@@ -1,0 +1,31 @@
+set slice_dir [file dirname $build_dir]/cervia_slice
+set macro_lefs [list \
+  $platform/lef/fakeregfile_128x64.lef \
+  $platform/lef/fakeram7_256x32.lef \
+  $slice_dir/cervia_slice.lef]
+
+# the memories have a typical view only; the slice has one view a corner
+proc macro_libs {corner} {
+  return [list \
+    $::platform/lib/NLDM/fakeregfile_128x64.lib \
+    $::platform/lib/NLDM/fakeram7_256x32.lib \
+    $::slice_dir/cervia_slice_$corner.lib]
+}
+
+# floorplan
+set west_zone 30.0
+set slice_channel 10.0
+set slice_lift 2.16
+set north_strip 28.0
+set core_margin 2.16
+set macro_halo 1.0
+
+# routing
+set top_layer M7
+set signal_layers M2-$top_layer
+set clock_layers M4-$top_layer
+set pin_layer M5
+
+# placement
+set place_density 0.55
+set scan_domains {clk {16 17 18} hclk {19}}

@@ -1,0 +1,17 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M1" visible false
+save_image -resolution [expr {double($::env(RESOLUTION))}] $::env(IMAGE)

@@ -6,7 +6,7 @@ module record_mux (
   output reg  [3:0]   credit,
   input  wire         freed,
   output reg          write_valid,
-  output reg  [63:0]  write_data
+  output wire [63:0]  write_data
 );
 
   // a credit granted in cycle d reaches the slice input at d+2, its record
@@ -21,7 +21,8 @@ module record_mux (
   reg [2*AHEAD-1:0] granted_slice;
   reg         lapsed;
   reg [3:0]   record_valid;
-  reg [247:0] record_data;
+  reg [131:0] record_data;
+  reg [34:0]  write_fields;
 
   // room for every credit that may still bring a record
   wire grant = (free != 8'd0);
@@ -30,6 +31,9 @@ module record_mux (
   wire due = granted[AHEAD-1];
   wire [1:0] due_slice = granted_slice[2*AHEAD-1 -: 2];
   wire arrived = record_valid[due_slice];
+
+  // only the live record fields are registered, the reserved ones are zero
+  assign write_data = {write_fields[34:33], 14'd0, write_fields[32:17], 15'd0, write_fields[16:0]};
 
   integer slice;
 
@@ -56,8 +60,8 @@ module record_mux (
   always @(posedge clk) begin
     granted_slice <= {granted_slice[2*AHEAD-3:0], turn};
     for (slice = 0; slice < 4; slice = slice + 1)
-      record_data[62 * slice +: 62] <= slice_rec_data[64 * slice +: 62];
-    write_data <= {due_slice, record_data[62 * due_slice +: 62]};
+      record_data[33 * slice +: 33] <= {slice_rec_data[64 * slice + 32 +: 16], slice_rec_data[64 * slice +: 17]};
+    write_fields <= {due_slice, record_data[33 * due_slice +: 33]};
   end
 
 endmodule

@@ -59,6 +59,7 @@ module coalesce #(
 
   // entry storage
   genvar g;
+  genvar s;
   generate
     for (g = 0; g < ENTRIES; g = g + 1) begin : g_entry
       wire        entry_clk;
@@ -68,7 +69,7 @@ module coalesce #(
       wire [63:0] base = entry_valid[g] ? update : 64'd0;
       wire [15:0] old_pair = base[16*upd_slot +: 16];
       wire [15:0] new_pair;
-      reg  [63:0] update_next;
+      wire [63:0] update_next;
 
       code_merge u_even (
         .first  (old_pair[7:0]),
@@ -82,9 +83,10 @@ module coalesce #(
         .merged (new_pair[15:8])
       );
 
-      always @* begin
-        update_next = base;
-        update_next[16*upd_slot +: 16] = new_pair;
+      // one select per slot, because an indexed part-select write
+      // elaborates to a shift by a negative offset, which simulates as slot 0
+      for (s = 0; s < 4; s = s + 1) begin : g_slot
+        assign update_next[16*s +: 16] = (upd_slot == s) ? new_pair : base[16*s +: 16];
       end
 
       clock_gate u_gate (
@@ -203,7 +205,7 @@ module coalesce #(
       wire [63:0] current = reading_update[64*k +: 64];
       wire [15:0] old_pair = current[16*upd_slot +: 16];
       wire [15:0] new_pair;
-      reg  [63:0] merged;
+      wire [63:0] merged;
 
       code_merge u_even (
         .first  (old_pair[7:0]),
@@ -217,9 +219,8 @@ module coalesce #(
         .merged (new_pair[15:8])
       );
 
-      always @* begin
-        merged = current;
-        merged[16*upd_slot +: 16] = new_pair;
+      for (s = 0; s < 4; s = s + 1) begin : g_slot
+        assign merged[16*s +: 16] = (upd_slot == s) ? new_pair : current[16*s +: 16];
       end
 
       assign operand[64*k +: 64] = reading_hit[k] ? merged : current;

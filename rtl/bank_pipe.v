@@ -34,7 +34,7 @@ module bank_pipe #(
   // host decode
   // state word {row, group[5:3]} sits in bank row[1:0] ^ group[4:3] at
   // {row[6:2], group[5:3]}
-  wire       host_here = host_req & (host_sel == 2'd0) & ((host_addr[4:3] ^ host_addr[2:1]) == BANK_INDEX);
+  wire       host_here = host_req & (host_sel == 2'd0) & ((host_addr[4:3] ^ host_addr[1:0]) == BANK_INDEX);
   wire       host_read = host_here & ~host_write;
   wire       host_store = host_here & host_write;
   wire [7:0] host_address = {host_addr[9:5], host_addr[2:0]};
@@ -168,7 +168,7 @@ module bank_pipe #(
     end
   end
 
-  assign event_word = {event_address[7:3], event_address[2:1] ^ BANK_INDEX, event_address[2:0]};
+  assign event_word = {event_address[7:3], event_address[1:0] ^ BANK_INDEX, event_address[2:0]};
 
   // write stage
   // sweeps and host writes come only while the pipeline is idle, so they

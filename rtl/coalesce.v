@@ -111,7 +111,7 @@ module coalesce #(
       assign entry_word[10*g +: 10] = word;
       assign entry_column[4*g +: 4] = column;
       assign entry_update[64*g +: 64] = update;
-      assign entry_bank[2*g +: 2] = word[4:3] ^ word[2:1];
+      assign entry_bank[2*g +: 2] = word[4:3] ^ word[1:0];
     end
   endgenerate
 

@@ -167,12 +167,11 @@ class Case:
         for n, transfer in enumerate(transfers):
             trans = 3 if burst and n else 2
             if transfer[0]:
-                assert self.expect_write(transfer[1], transfer[2]) == OKAY
-                self.emit(1, transfer[1], transfer[2], 0, OKAY, trans, burst)
+                result = self.expect_write(transfer[1], transfer[2])
+                self.emit(1, transfer[1], transfer[2], 0, result, trans, burst)
             else:
                 ok, value, mask = self.read_expect(transfer[1])
-                assert ok
-                self.emit(0, transfer[1], value & mask, mask, OKAY, trans, burst)
+                self.emit(0, transfer[1], value & mask, mask, OKAY if ok else ERROR, trans, burst)
 
     def poll(self, addr, mask, value, tries=400):
         self.emit("poll", addr, mask, value, tries)
@@ -385,6 +384,28 @@ class Case:
             self.rd(TABLE_BASE + 4 * i)
 
 
+def tag_reaching(s, mask, match, row, group, beat, rng):
+    """A tag in region that the slice's address map turns into row[6:0], group[5:1] and beat, or None."""
+    wanted = {k: (row >> k) & 1 for k in range(7)}
+    wanted.update({18 + k: (group >> (k + 1)) & 1 for k in range(5)})
+    wanted.update({27: beat & 1, 28: (beat >> 1) & 1})
+    tag = (rng.getrandbits(40) & ~mask) | match
+    fixed = {}
+    for k, value in wanted.items():
+        source = s.addr_map[k]
+        if source >= 40:
+            if value:
+                return None
+            continue
+        if fixed.get(source, value) != value or (mask >> source) & 1 and (match >> source) & 1 != value:
+            return None
+        fixed[source] = value
+        tag = tag & ~(1 << source) | (value << source)
+    address = s.address_of(tag)
+    assert address & 0x7F == row and (address >> 18) & 0x1F == group >> 1 and address >> 27 == beat
+    return tag
+
+
 def standard_region():
     return Region(0x2A5, 9, 0x155)
 
@@ -528,6 +549,32 @@ def coalesce():
         single(t + 3 * k, 102, 2, 0, lane(0, 1) if k != 1 else 0)
         single(t + 20 + k, 102, 4, 0, 0)
         items += mine
+    t += 40
+
+    # single-bit codes stay as they are while other pairs of their word
+    # merge, on one word of each bank: pairs 0 to 3, then pair 0 again
+    for k in range(4):
+        mine, burst, single = directed(region, k)
+        for step in range(5):
+            pair = step & 3
+            for bank in range(4):
+                bits = 5 * pair + 3 * bank + k
+                fails = [0, 0, 0, 0]
+                fails[(pair + bank) & 3] = lane(0, bits) | lane(1, bits + 11)
+                burst(t + 16 * step + 4 * bank, 120 + bank, 2 * pair, fails)
+        items += mine
+    t += 100
+
+    # an event on every beat, rows in turn and groups falling, so that the
+    # row queue merges increments that lower a row's first group
+    for k in range(4):
+        mine, burst, single = directed(region, k)
+        for rows in range(4):
+            for n in range(32 - 4 * rows):
+                row = 104 + 4 * rows + (n & 3)
+                group = 8 * (rows + 2 * (k & 1)) + 7 - (n >> 2)
+                single(t + 40 * rows + n, row, group, n & 3, two_lanes(group & 1, 2 + n % 9, 20 + rows))
+        items += mine
 
     c.beats(items)
     c.join()
@@ -575,12 +622,27 @@ def density():
             group = ((i >> 5) & 1) << 5 | c.random.randrange(4) << 1
             single(i, row, group, c.random.randrange(4), c.random.getrandbits(64))
         items += mine
+
+    # the same on slices 0 and 3, with every fourth beat to a word of bank 1,
+    # which keeps working while bank 0 holds the buffer full. The two banks
+    # write different pairs, so an update that reaches the wrong bank shows.
+    for k in (0, 3):
+        mine, burst, single = directed(region, k)
+        for i in range(480):
+            if i % 4 == 3:
+                row = 4 * ((i >> 2) % 32) + 1
+                group = 0
+            else:
+                row = 4 * (i % 32)
+                group = 2
+            single(i, row, group, c.random.randrange(4), c.random.getrandbits(64))
+        items += mine
     c.beats(items)
-    for k in (1, 2):
+    for k in range(4):
         c.model.slices[k].bounded = True
     c.join()
     c.disable()
-    c.check_all(window=None, samples=4, memory=[1])
+    c.check_all(window=None, samples=4, memory=[0, 1, 3])
     return c
 
 
@@ -769,6 +831,10 @@ def collisions():
             (0, slice_addr(2, SLICE_ID)), (0, HSTATUS)])
     c.pipe([(0, USED_BASE), (0, USED_BASE + 4), (0, USED_BASE + 8), (0, USED_BASE + 12)], burst=3)
     c.pipe([(1, SPARE, 0x0102), (1, BAND, 0x77), (0, BAND), (0, SPARE)], burst=1)
+
+    # refused transfers back to back, each taken in the second cycle of the ERROR before it
+    c.pipe([(0, 0x008), (0, 0x0FC), (1, TOP_ID, 0x1), (0, TOP_ID), (0, 0x2000), (1, slice_addr(1, STATUS), 0x5),
+            (0, 0x50000), (0, SPARE), (0, 0x1400), (1, slice_addr(2, COUNTER_BASE), 0x7), (0, HSTATUS)])
     c.wr(SPARE, 0)
 
     # host writes to the memories, then events on top of them
@@ -808,6 +874,28 @@ def collisions():
     # counter clear
     c.clear_counters([3])
     c.check_counters(3)
+
+    # refusals during a band clear and a sweep on every slice, then the
+    # words that held data read back as zero
+    for k in range(4):
+        s = c.model.slices[k]
+        tally = [TALLY_BASE + 2 * word + half for word, value in sorted(s.tally.items())
+                 for half in (0, 1) if (value >> (32 * half)) & MASK32]
+        rows = [ROW_BASE + 2 * row for row, value in sorted(s.rows.items()) if value]
+        state = [STATE_BASE + 2 * word + half for word, value in sorted(s.state.items(), key=lambda item: -item[0])
+                 for half in (0, 1) if (value >> (32 * half)) & MASK32]
+        c.swr(k, CMD, 2, OKAY)
+        c.swr(k, HOLD, 1, ERROR)
+        c.srd(k, ROW_BASE + 2 * 5, expect=ERROR)
+        c.srd(k, STATUS, mask=0x1F)
+        c.wait_slices([k])
+        c.swr(k, CMD, 1, OKAY)
+        c.swr(k, HOLD, 1, ERROR)
+        c.srd(k, STATE_BASE + 2 * (127 << 3) + 1, expect=ERROR)
+        c.srd(k, STATUS, mask=0x1F)
+        c.wait_slices([k])
+        for word in tally[-3:] + rows[-3:] + state[:3]:
+            c.srd(k, word)
     return c
 
 
@@ -815,16 +903,12 @@ def maps():
     c = Case("maps", hclk_ps=4000, hclk_offset_ps=2910, limit_us=120)
     region = Region(0x013, 4, 0x6A1)
     c.init()
-    mixer = random.Random(5)
+    mixer = random.Random(8)
     written = []
     for k in range(4):
         words = []
-        chosen = mixer.sample(range(64), 24)
-        shuffled = chosen[:]
-        mixer.shuffle(shuffled)
         lanes = list(range(64))
-        for j, value in zip(chosen, shuffled):
-            lanes[j] = value
+        mixer.shuffle(lanes)
         if k == 3:
             lanes[lanes.index(63)] = 0
         for j, value in enumerate(lanes):
@@ -840,6 +924,12 @@ def maps():
         mask = (0x3F << 29) | (1 << 5)
         c.set_region(k, region, mask)
         written.append(sorted(set(words)))
+
+    # each write lands on its own entry alone
+    for k in range(4):
+        for word in range(ADDR_MAP_BASE, ADDR_MAP_BASE + 29):
+            c.srd(k, word)
+
     c.sweep()
     c.enable()
     c.ready(1)
@@ -848,6 +938,32 @@ def maps():
     c.join()
     c.disable()
     c.check_all(window=None, samples=4, memory=[2, 3])
+
+    # one failing lane a beat, each into a pair of its own, so that every
+    # crossbar output leaves its own code in the state memory
+    c.clear_counters()
+    c.sweep()
+    c.band_clear()
+    c.enable()
+    items = []
+    for k in range(4):
+        s = c.model.slices[k]
+        words = [(row, column) for row in range(128) for column in range(8)]
+        mixer.shuffle(words)
+        failing = 0
+        for row, column in words:
+            for pair in range(4):
+                tag = tag_reaching(s, mask, region.match() & mask, row, 8 * column + 2 * pair, failing & 3, mixer)
+                if tag is not None and failing < 64:
+                    items.append((2 * failing, k, tag, 1 << failing))
+                    failing += 1
+            if failing == 64:
+                break
+        assert failing == 64
+    c.beats(items)
+    c.join()
+    c.disable()
+    c.check_all(window=None, samples=2)
 
     # the maps and region registers take their reset values
     c.rst(0)

@@ -791,6 +791,7 @@ module cervia_tb;
     logic [31:0] addr [$];
     logic [31:0] data [$];
     logic [31:0] mask [$];
+    int wanted [$];
     int trans [$];
     int burst [$];
     logic [31:0] rdata;
@@ -803,6 +804,7 @@ module cervia_tb;
       addr.push_back(arg[1]);
       data.push_back(arg[2]);
       mask.push_back(arg[3]);
+      wanted.push_back(arg[4]);
       trans.push_back(arg[5]);
       burst.push_back(arg[6]);
     end
@@ -817,9 +819,10 @@ module cervia_tb;
       else
         bus_idle();
       data_phase(addr[i], rdata, resp, waits);
-      if (resp != OKAY)
-        fail($sformatf("pipelined transfer %0d to %h: %s", i, addr[i], response_name(resp)));
-      else if (!write[i] && (rdata & mask[i]) != data[i])
+      if (resp != wanted[i])
+        fail($sformatf("pipelined transfer %0d to %h: %s, expected %s", i, addr[i], response_name(resp),
+                       response_name(wanted[i])));
+      else if (resp == OKAY && !write[i] && (rdata & mask[i]) != data[i])
         fail($sformatf("pipelined read of %h: %h, expected %h under mask %h", addr[i], rdata, data[i], mask[i]));
     end
   endtask

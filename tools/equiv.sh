@@ -4,6 +4,10 @@ set -eu
 level=$1
 entries=${2:-8}
 
+# NETLIST names a later netlist of the level, such as a placed one with its
+# scan chains stitched; the default is the synthesized one
+netlist=${NETLIST:-}
+
 # eqcheck refuses paths through a symbolic link, and build is one
 build=${BUILD:-build}
 work=$(realpath $build/$level)
@@ -51,7 +55,24 @@ for macro in $macros; do
   lib_list="$lib_list, '$lib_dir/$macro.lib'"
 done
 
-${SYNTH:-gatesyn} ref --top $level $design_words $lib_words \
+# a stitched netlist drives scan_out from its chains, which the rtl ties low,
+# so both sides lose the port; the job holds scan_en at 0
+candidate=synth/$level.v
+port_words=""
+if [ -n "$netlist" ]; then
+  candidate=equiv/netlist.v
+  port_words="--remove-port scan_out"
+  python3 - "$netlist" $work/$candidate <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+head, _, rest = text.partition(");")
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,\s*", "", head, count=1)
+rest = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", rest, count=1, flags=re.M)
+open(sys.argv[2], "w").write(head + ");" + rest)
+PYTHON
+fi
+
+${SYNTH:-gatesyn} ref --top $level $design_words $lib_words $port_words \
   -o $work/equiv/ref.v --findings $work/equiv/findings.txt \
   rtl/*.v 2> $work/equiv/ref.log
 
@@ -65,7 +86,7 @@ fi
 cat > $work/equiv/job.yaml <<JOB
 input_paths:
   - ['equiv/ref.v', 'equiv/ref.v.boxes']
-  - ['synth/$level.v', 'equiv/ref.v.boxes']
+  - ['$candidate', 'equiv/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$lib_list]

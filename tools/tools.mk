@@ -8,6 +8,9 @@ SIM := poppy sim
 VERILATE := poppy verilate
 EQUIV := eqcheck
 
+# a bench run in four states: $(call simulate,TOP,FILES); $error and $fatal fail it
+simulate = $(SIM) --threads 4 --top $(1) $(2)
+
 # kit views
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_DIR := $(BUILD)/kit/lib
@@ -63,9 +66,14 @@ equiv-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
 equiv-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
 	BUILD=$(BUILD) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
 
+# the slice after global placement, flops on their scan twins and chains stitched
+equiv-cervia_slice-placed: $(BUILD)/cervia_slice/2_gplace.v
+	NETLIST=$< BUILD=$(BUILD) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_slice $(COALESCE_ENTRIES)
+
 tools-parameters:
 
-.PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top tools-parameters
+.PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top equiv-cervia_slice-placed \
+  tools-parameters
 
 # leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL :=

@@ -1,0 +1,85 @@
+Cervia-RA project checks
+========================
+
+The sign-off command judges the testbench, equivalence, timing of each level,
+layout and power. The checks below cover what it does not measure. Each is a
+make target in checks.mk, writes its log to build/checks, and has a bad input
+in tests/cases on which it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what is checked
+     - on
+   * - ``check-scan``
+     - a random pattern shifted through every chain, with ``scan_en`` and
+       ``test_mode`` at 1, arrives at each ``scan_out`` after the chain's
+       length, inverted by the parity of its inversions
+     - the final netlist of the slice, and of the top with the slice's
+       netlist in each slice
+   * - ``check-xprop``
+     - no control output is unknown in any cycle from the eighth ``clk``
+       edge of reset (the sixteenth at the top), in four states from an
+       all-x start
+     - the RTL and the synthesized netlists of both levels
+   * - ``check-latency``
+     - pass/fail latency from the capture pins to ``pf_valid`` and
+       ``pf_fail``, for a failing and a passing beat on each channel
+     - the top's RTL and synthesized netlists
+   * - ``check-flat-timing``
+     - setup and hold slack of the flat design, each mode (func, shift) at
+       SS and at FF, one corner a session
+     - the sign-off's final netlists and parasitics of both levels, the
+       slice's read once for each instance
+   * - ``check-targets``
+     - utilization, aspect, keep-outs, macro places and orientations, pin
+       sides and ball order, channels between slices, chains, routing
+       layers, SLVT share and hold-buffer share
+     - the final DEF of each level
+   * - ``check-bad-inputs``
+     - each check above fails on its bad input, for the expected reason
+     - tests/cases
+
+The controls checked for unknowns are ``pf_valid``, ``pf_fail``,
+``rec_valid``, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` at the top, and
+``pf_valid``, ``pf_fail``, ``rec_valid``, ``cfg_ack`` and ``cfg_err`` at the
+slice. The benches sweep each slice, clear its bands and enable capture
+before beats are sent, because the state memories are unknown until swept.
+They then reset each domain alone in mid-traffic.
+
+Gate-level simulations take their cell models from the kit's Liberty, read by
+Yosys into build/checks/cells.v. Liberty gives the clock gates no plain
+function, so tb/cells/kit_cells.v models them, and that model serves every
+drive strength and flavour of ICG.
+
+Hold buffers are counted by name. The hold repair of the router names each
+buffer it inserts ``hold`` and a number, so a buffer or delay cell whose
+instance name starts with ``hold`` is counted, and its area is taken against
+the area of all standard cells except fillers, decaps and taps.
+
+Flat timing reads the top's SDC of each mode, with the port budgets counted
+from the mean clock arrival over all registers of the flat design. The slices'
+memories have typical views only, so they get the same 10% derate as the
+top's. A loaded net without parasitics fails the run, because a slice that
+``read_spef -path`` missed would otherwise be timed without wires.
+
+Landing checks
+--------------
+
+``.ci/run`` runs the sign-off command's lock, design, bench and mutant checks
+on both levels, the slice through global placement (``make ci-flow``), the
+equivalence of that placed netlist with the RTL, the early sign-off run of
+each level (the placed slice, the synthesized top), and the checks of unknowns,
+latency and scan shift on the placed slice. A failing check stays in the run
+and fails it, unless signoff/pending lists it.
+
+Sign-off
+--------
+
+``make signoff`` deletes both levels' builds, rebuilds them to GDS, runs the
+sign-off command on the slice and then the top, and then every check above.
+It goes on past failures and lists them at the end. The stepping B
+configurations and layouts join the run through ``ECO_SIGNOFF_CONFIGS`` and
+``ECO_SIGNOFF_GDS``, which the ECO's make include sets. The design is signed off
+when both levels give SIGNOFF PASS and every check passes.

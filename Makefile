@@ -39,7 +39,7 @@ REPORT := flow/lib/report.tcl
 $(eval $(call stage,cervia_slice,1_floorplan,floorplan,$(SLICE_FLOORPLAN)))
 $(eval $(call stage,cervia_slice,2_gplace,gplace,$(SCAN_STITCH),1_floorplan))
 $(eval $(call stage,cervia_slice,3_place,place,$(REPORT),2_gplace))
-$(eval $(call stage,cervia_slice,4_cts,cts,flow/cervia_slice/clock.tcl $(REPORT),3_place))
+$(eval $(call stage,cervia_slice,4_cts,cts,flow/lib/clock.tcl $(REPORT),3_place))
 $(eval $(call stage,cervia_slice,5_groute,groute,$(REPORT),4_cts))
 $(eval $(call stage,cervia_slice,6_route,route,$(REPORT),5_groute))
 
@@ -49,8 +49,9 @@ flow/ball_order.tcl: doc/interface.rst flow/make_ball_order.py
 
 # the slice's abstract for the top, one corner a session, from an SDC without
 # driving cells (their delay would be counted into every arc of the view)
-ABSTRACT_SOURCE ?= 4_cts
-SLICE_VIEWS := $(addprefix $(BUILD)/cervia_slice/,cervia_slice.lef cervia_slice_slow.lib cervia_slice_fast.lib)
+ABSTRACT_SOURCE ?= 6_route
+SLICE_CORNERS := slow typical fast
+SLICE_VIEWS := $(addprefix $(BUILD)/cervia_slice/,cervia_slice.lef $(foreach corner,$(SLICE_CORNERS),cervia_slice_$(corner).lib))
 
 $(BUILD)/cervia_slice/abstract.sdc: $(SDC_cervia_slice) FORCE
 	@mkdir -p $(@D)
@@ -62,7 +63,7 @@ $(BUILD)/cervia_slice/abstract.sum: $(BUILD)/cervia_slice/$(ABSTRACT_SOURCE).odb
 
 $(BUILD)/cervia_slice/abstract.done: $(BUILD)/cervia_slice/abstract.sum
 	@echo "cervia_slice abstract from $(ABSTRACT_SOURCE)"
-	@for corner in slow fast; do \
+	@for corner in $(SLICE_CORNERS); do \
 	  LEVEL=cervia_slice PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/cervia_slice CORNER=$$corner \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_FILE=$(BUILD)/cervia_slice/abstract.sdc \
 	    $(PNR) flow/lib/abstract.tcl > $(BUILD)/cervia_slice/abstract_$$corner.log 2>&1 \
@@ -76,6 +77,9 @@ TOP_FLOORPLAN := flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/lib/
 $(eval $(call stage,cervia_top,1_floorplan,floorplan,$(TOP_FLOORPLAN)))
 $(eval $(call stage,cervia_top,2_gplace,gplace,$(SCAN_STITCH),1_floorplan))
 $(eval $(call stage,cervia_top,3_place,place,$(REPORT),2_gplace))
+$(eval $(call stage,cervia_top,4_cts,cts,flow/lib/clock.tcl $(REPORT),3_place))
+$(eval $(call stage,cervia_top,5_groute,groute,$(REPORT),4_cts))
+$(eval $(call stage,cervia_top,6_route,route,$(REPORT),5_groute))
 
 $(BUILD)/cervia_top/1_floorplan.odb: $(BUILD)/cervia_slice/abstract.done
 
@@ -83,7 +87,11 @@ slice-abstract: $(BUILD)/cervia_slice/abstract.done
 top-floorplan: $(BUILD)/cervia_top/1_floorplan.odb
 top-gplace: $(BUILD)/cervia_top/2_gplace.odb
 top-place: $(BUILD)/cervia_top/3_place.odb
-top-picture: $(BUILD)/cervia_top/3_place.png
+top-cts: $(BUILD)/cervia_top/4_cts.odb
+top-groute: $(BUILD)/cervia_top/5_groute.odb
+top-route: $(BUILD)/cervia_top/6_route.odb
+top-gds: $(BUILD)/cervia_top/cervia_top.gds
+top-picture: $(BUILD)/cervia_top/6_route.png
 
 slice-floorplan: $(BUILD)/cervia_slice/1_floorplan.odb
 slice-gplace: $(BUILD)/cervia_slice/2_gplace.odb
@@ -91,6 +99,7 @@ slice-place: $(BUILD)/cervia_slice/3_place.odb
 slice-cts: $(BUILD)/cervia_slice/4_cts.odb
 slice-groute: $(BUILD)/cervia_slice/5_groute.odb
 slice-route: $(BUILD)/cervia_slice/6_route.odb
+slice-gds: $(BUILD)/cervia_slice/cervia_slice.gds
 
 # pictures
 MACRO_LEFS_cervia_slice := $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x64.lef fakeram7_128x64.lef)
@@ -102,7 +111,26 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	  MACRO_LEFS="$(MACRO_LEFS_$(patsubst %/,%,$(dir $*)))" IMAGE=$@ RESOLUTION=$(if $(findstring cervia_top,$*),0.5,0.1) \
 	  openroad -exit -no_init flow/lib/picture.tcl > $(BUILD)/$*.png.log 2>&1
 
-slice-picture: $(BUILD)/cervia_slice/3_place.png
+slice-picture: $(BUILD)/cervia_slice/6_route.png
+
+# gds: the kit's cells, and the routed slice inside the top; the memories have
+# no layout and stay empty, which the sign-off takes as black boxes
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUTS_cervia_slice := $(CELL_GDS)
+LAYOUTS_cervia_top := $(CELL_GDS) $(BUILD)/cervia_slice/cervia_slice.gds
+
+define gds
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/6_route.odb flow/lib/gds.py $(filter $(BUILD)/%,$(LAYOUTS_$(1)))
+	@echo "$(1) gds"
+	@klayout -zz -r flow/lib/gds.py -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$(BUILD)/$(1)/6_route.def \
+	  -rd design=$(1) -rd layouts="$(LAYOUTS_$(1))" -rd black_boxes='fake.*' -rd out=$$@ \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds,cervia_slice))
+$(eval $(call gds,cervia_top))
 
 # floorplan and scan targets on the placed slice
 slice-check: $(BUILD)/cervia_slice/3_place.odb
@@ -128,4 +156,8 @@ ci-flow: $(BUILD)/cervia_slice/2_gplace.odb
 
 FORCE:
 
-.PHONY: FORCE slice-abstract top-floorplan top-gplace top-place top-picture slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-picture slice-check top-check slice-check-bad ci-flow
+.PHONY: FORCE slice-abstract top-floorplan top-gplace top-place top-cts top-groute top-route top-gds top-picture slice-floorplan slice-gplace slice-place slice-cts slice-groute slice-route slice-gds slice-picture slice-check top-check slice-check-bad ci-flow
+
+include eco.mk
+
+include checks.mk

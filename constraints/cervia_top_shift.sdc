@@ -74,6 +74,11 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 # hresetn is released synchronously to hclk and resets the ahb slave directly
 set_input_delay {*}$hclk_outside -max 1800 [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
+# hresetn also sets and clears the bridge's reset synchronizer asynchronously.
+# A release inside the removal window is resolved by its two stages, so those
+# pins keep the recovery bound of the input delay and no removal check.
+set_false_path -hold -from [get_ports hresetn] \
+  -to [get_pins {u_reset_sync.g_domain\[1\].u_first/SETN u_reset_sync.g_domain\[1\].u_second/RESETN}]
 
 # hclk: scan chain 19
 set_input_delay {*}$hclk_outside -max 4000 [get_ports {scan_in[19]}]

@@ -10,6 +10,9 @@ from pathlib import Path
 
 MIRRORED = {"FN", "FS", "S", "N"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+ASPECT = {"cervia_slice": 1.5, "cervia_top": 5.0}
+SLVT_SHARE = 0.25
+HOLD_SHARE = 0.08
 
 
 def settings(path):
@@ -112,6 +115,8 @@ def main():
     parser.add_argument("--ball-order", default="flow/ball_order.tcl")
     parser.add_argument("--lef", action="append", default=[], help="views of hardened blocks")
     parser.add_argument("--unlegalized", action="store_true", help="cells may still sit in keep-outs")
+    parser.add_argument("--hold-prefix", action="append", default=[],
+                        help="name prefix of the buffers that hold repair inserts (default hold)")
     args = parser.parse_args()
 
     check = Checker()
@@ -158,6 +163,28 @@ def main():
         check.expect(abs(target - 0.52) < 1e-6, f"core utilization set to {target}, the target is 0.52")
         check.expect(target - 0.01 <= utilization <= target + 0.08,
                      f"utilization {100 * utilization:.1f}% is not within {100 * target - 1:.0f} to {100 * target + 8:.0f}%")
+
+    # aspect, long edges east to west
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    wanted_aspect = ASPECT[args.level]
+    print(f"aspect {aspect:.2f}:1")
+    check.expect(abs(aspect / wanted_aspect - 1) <= 0.05, f"aspect {aspect:.2f}:1, about {wanted_aspect}:1 wanted")
+
+    # cell mix: slvt share, and the buffers that hold repair inserted, by their
+    # instance names, which the repair gives a prefix of its own
+    standard = {name: c["master"] for name, c in components.items() if kinds.get(c["master"]) == "CORE"
+                and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))}
+    area = {name: sizes[master][0] * sizes[master][1] for name, master in standard.items()}
+    slvt = sum(1 for master in standard.values() if master.endswith("_SL"))
+    prefixes = tuple(args.hold_prefix or ["hold"])
+    hold = [name for name, master in standard.items() if name.startswith(prefixes) and master.startswith(("HB", "BUF"))]
+    slvt_share = slvt / max(len(standard), 1)
+    hold_share = sum(area[name] for name in hold) / max(sum(area.values()), 1e-9)
+    print(f"slvt {slvt} of {len(standard)} cells ({100 * slvt_share:.1f}%)")
+    print(f"hold buffers {len(hold)}, {sum(area[name] for name in hold):.1f} of {sum(area.values()):.1f} um2 "
+          f"({100 * hold_share:.1f}%)")
+    check.expect(slvt_share <= SLVT_SHARE, f"slvt cells are {100 * slvt_share:.1f}% of cells, at most {100 * SLVT_SHARE:.0f}%")
+    check.expect(hold_share < HOLD_SHARE, f"hold buffers are {100 * hold_share:.1f}% of cell area, under {100 * HOLD_SHARE:.0f}%")
 
     # macros: facing pairs flush with the north edge, pins toward the channel
     macros = sorted((name for name, c in components.items() if kinds.get(c["master"]) == "BLOCK"

@@ -4,3 +4,27 @@ slice_first_layout,6_route,49.2,0.0,7.0,0,0,4226
 top_first_placement,3_place,64.9,0.0,-25.7,,,1155
 slice_first_synthesis,synthesis,2.2,0.0,,,,3198
 top_first_synthesis,synthesis,6.7,0.0,,,,674
+slice_stepping_b_eco_first,7_eco,-59.1,-7872.8,5.0,,0,4229
+slice_stepping_b_eco_constant_nets,7_eco,77.9,0.0,5.6,,0,4335
+slice_stepping_b_eco_first_pair,7_eco,66.2,0.0,7.0,,0,4392
+top_stepping_b_eco_first_pair,7_eco,27.6,0.0,5.4,,0,1123
+slice_stepping_b_eco_second_pair,7_eco,99.6,0.0,5.5,,0,4334
+top_stepping_b_eco_second_pair,7_eco,85.1,0.0,5.2,,0,1177
+slice_second_layout,3_place,139.7,0.0,-9.9,,,4204
+slice_second_layout,4_cts,111.4,0.0,5.5,,,4314
+slice_second_layout,5_groute,93.4,0.0,9.1,0,,4331
+slice_second_layout,6_route,99.5,0.0,8.2,0,0,4331
+slice_second_layout,signoff,110.7,0.0,8.5,,0,4333
+top_first_layout,3_place,124.5,0.0,-4.6,,,1097
+top_first_layout,4_cts,12.9,0.0,8.0,,,1121
+top_first_layout,5_groute,93.0,0.0,9.8,0,,1171
+top_first_layout,6_route,84.0,0.0,6.7,0,0,1171
+top_first_layout,signoff,91.1,0.0,6.2,,0,1175
+slice_third_layout,3_place,71.3,0.0,-10.2,,,4209
+slice_third_layout,4_cts,29.7,0.0,5.7,,,4318
+slice_third_layout,5_groute,30.4,0.0,11.1,0,,4360
+slice_third_layout,6_route,36.8,0.0,10.2,0,0,4360
+top_second_layout,3_place,85.5,0.0,-3.7,,,1111
+top_second_layout,4_cts,21.2,0.0,9.0,,,1123
+top_second_layout,5_groute,58.7,0.0,11.4,0,,1157
+top_second_layout,6_route,29.5,0.0,11.3,0,0,1157

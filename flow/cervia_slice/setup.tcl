@@ -25,3 +25,6 @@ set pin_layer M5
 # placement
 set place_density 0.62
 set scan_domains {clk {0 1 2 3}}
+
+# clock tree
+set memory_masters {fakeram_256x64 fakeram7_128x64}

@@ -13,9 +13,12 @@ set slice_height [microns [$slice_master getHeight]]
 # 0.432 um is both eight sites and nine M5 tracks, so slice pins land on the top's tracks
 set slice_step [snap [expr {$slice_width + $slice_channel}] 0.432]
 set core_width [snap [expr {$west_zone + 3 * $slice_step + $slice_width + $slice_lift}] 0.432]
-set core_height [snap [expr {$slice_lift + $slice_height + $north_strip}] 2.16]
 set die_width [expr {$core_width + 2 * $core_margin}]
+
+# the slices set the width, and the north strip takes what the aspect leaves
+set core_height [expr {round(($die_width / $die_aspect - 2 * $core_margin) / 2.16) * 2.16}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set north_strip [expr {$core_height - $slice_lift - $slice_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -25,6 +28,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set derivation [open $build_dir/floorplan.rpt w]
 puts $derivation [format "slice                      %9.3f x %.3f um" $slice_width $slice_height]
 puts $derivation [format "slice pitch                %9.3f um, channel %.3f um" $slice_step [expr {$slice_step - $slice_width}]]
+puts $derivation [format "north strip                %9.3f um" $north_strip]
 puts $derivation [format "core                       %9.3f x %.3f um" $core_width $core_height]
 puts $derivation [format "die                        %9.3f x %.3f um, %.2f:1" $die_width $die_height [expr {$die_width / $die_height}]]
 close $derivation

@@ -16,7 +16,7 @@ proc macro_libs {corner} {
 set west_zone 30.0
 set slice_channel 10.0
 set slice_lift 2.16
-set north_strip 28.0
+set die_aspect 5.0
 set core_margin 2.16
 set macro_halo 1.0
 
@@ -29,3 +29,6 @@ set pin_layer M5
 # placement
 set place_density 0.55
 set scan_domains {clk {16 17 18} hclk {19}}
+
+# clock tree
+set memory_masters {fakeregfile_128x64 fakeram7_256x32}

@@ -1,8 +1,10 @@
 source flow/lib/setup.tcl
 load_stage 3_place
 
-source flow/$level/clock.tcl
+source flow/lib/clock.tcl
 
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design

@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 load_stage 2_gplace
 
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement

@@ -3,12 +3,12 @@ set platform $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir
 
-set_thread_count 4
+set_thread_count 8
 
 set vts {R L SL}
 set corners {slow SS fast FF}
 if {[info exists ::env(CORNER)]} {
-  set corners [dict filter $corners key $::env(CORNER)]
+  set corners [dict filter {slow SS typical TT fast FF} key $::env(CORNER)]
 }
 set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
 set sync_flops {u_first u_second}
@@ -48,6 +48,9 @@ proc load_netlist {} {
 
 proc load_stage {name {as_written 0}} {
   read_db $::build_dir/$name.odb
+
+  # once the tree stands, port delays count from the registers' mean clock arrival
+  set ::clock_tree_built [expr {$name ni {1_floorplan 2_gplace 3_place}}]
   read_constraints $as_written
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
@@ -55,9 +58,10 @@ proc load_stage {name {as_written 0}} {
 proc read_constraints {{as_written 0}} {
   read_sdc $::env(SDC_FILE)
 
-  # shift paths stay timed in the flow, so that hold repair covers them too
+  # shift paths stay timed in the flow, so that hold repair covers them too;
+  # test_mode is freed as well, because repair leaves a constant net unbuffered
   if {!$as_written} {
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
   }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use

@@ -109,3 +109,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
+
+# reserved record fields and the channel field, which the top fills in
+[[allow]]
+what = "constant_output"
+names = ["rec_data[17]", "rec_data[18]", "rec_data[19]", "rec_data[20]", "rec_data[21]", "rec_data[22]", "rec_data[23]", "rec_data[24]", "rec_data[25]", "rec_data[26]", "rec_data[27]", "rec_data[28]", "rec_data[29]", "rec_data[30]", "rec_data[31]", "rec_data[48]", "rec_data[49]", "rec_data[50]", "rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]", "rec_data[57]", "rec_data[58]", "rec_data[59]", "rec_data[60]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "the fail-record format leaves bits 31:17 and 61:48 zero, and the channel in bits 63:62 is added by the top"

@@ -169,3 +169,9 @@ reason = "request words, held while the request is high and taken when the synch
 scheme = "qualified"
 from = ["u_cfg_bridge.answer_error", "u_cfg_bridge.answer_data"]
 reason = "answer words, held while the acknowledge is high and taken when the synchronized acknowledge is seen"
+
+# AHB-Lite attributes that a slave without bursts or protection may ignore
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows"

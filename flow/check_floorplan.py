@@ -154,8 +154,7 @@ def main():
                  f"supply grid does not end on {supply_top}")
 
     # utilization; the top's is set by its slices and channels. The 52% holds
-    # for the routed slice, whose taps, tree and repair the floorplan sizes in
-    # by the setup's layout growth; before routing only the setting is judged
+    # for the routed slice; before routing only the setting is judged
     routed = bool(design["wire_layers"])
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
                if not c["master"].startswith(("FILLER", "DECAP")))
@@ -164,7 +163,6 @@ def main():
     if "core_utilization" in setup:
         target = float(setup["core_utilization"])
         check.expect(abs(target - 0.52) < 1e-6, f"core utilization set to {target}, the target is 0.52")
-        check.expect(1.0 <= float(setup.get("layout_growth", 0)) <= 1.5, "no layout growth between 1.0 and 1.5 in the setup")
         if routed:
             check.expect(target - 0.02 <= utilization <= target + 0.02,
                          f"utilization {100 * utilization:.1f}% is not within {100 * target - 2:.0f} to {100 * target + 2:.0f}%")

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {($cell_area * $layout_growth + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 # the macro tier must fit across the core: three pairs, each around its channel
 set sram_width [microns [[[find_macro fakeram_256x64 {bank\D*0}] getMaster] getWidth]]
@@ -31,12 +31,11 @@ set core_width [snap $core_width [expr {8 * $site_width}]]
 set derivation [open $build_dir/floorplan.rpt w]
 puts $derivation [format "cell area with scan twins  %9.1f um2" $cell_area]
 puts $derivation [format "macro area                 %9.1f um2" $macro_area]
-puts $derivation [format "layout growth              %9.2f" $layout_growth]
 puts $derivation [format "core area at %.0f%%         %9.1f um2" [expr {100 * $core_utilization}] $core_area]
 puts $derivation [format "macro tier width           %9.2f um" $tier_width]
 puts $derivation [format "core                       %9.3f x %.3f um" $core_width $core_height]
 puts $derivation [format "utilization after snapping %9.1f %%" \
-  [expr {100 * ($cell_area * $layout_growth + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $derivation
 
 set die_width [expr {$core_width + 2 * $core_margin}]

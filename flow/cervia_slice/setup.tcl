@@ -11,10 +11,6 @@ proc macro_libs {corner} {
 
 # floorplan
 set core_utilization 0.52
-# taps, the clock tree and timing repair add about a quarter to the scan
-# netlist's cell area (3,554 to 4,422 um2 on the third layout), and the 52%
-# is held by the routed slice, so the core is sized for the grown area
-set layout_growth 1.24
 set core_aspect 1.5
 set core_margin 2.16
 set macro_halo 2.0

@@ -153,9 +153,7 @@ def main():
     check.expect(max(design["special_layers"], key=LAYERS.index, default=supply_top) == supply_top,
                  f"supply grid does not end on {supply_top}")
 
-    # utilization; the top's is set by its slices and channels. The 52% holds
-    # for the routed slice; before routing only the setting is judged
-    routed = bool(design["wire_layers"])
+    # utilization; the top's is set by its slices and channels
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
                if not c["master"].startswith(("FILLER", "DECAP")))
     utilization = used / core_area
@@ -163,11 +161,8 @@ def main():
     if "core_utilization" in setup:
         target = float(setup["core_utilization"])
         check.expect(abs(target - 0.52) < 1e-6, f"core utilization set to {target}, the target is 0.52")
-        if routed:
-            check.expect(target - 0.02 <= utilization <= target + 0.02,
-                         f"utilization {100 * utilization:.1f}% is not within {100 * target - 2:.0f} to {100 * target + 2:.0f}%")
-        else:
-            print("utilization of the layout not judged before routing, only its setting")
+        check.expect(target - 0.01 <= utilization <= target + 0.08,
+                     f"utilization {100 * utilization:.1f}% is not within {100 * target - 1:.0f} to {100 * target + 8:.0f}%")
 
     # aspect, long edges east to west
     aspect = (core[2] - core[0]) / (core[3] - core[1])

@@ -757,6 +757,40 @@ channel rows, and the rest spreads into the south band.
 Tap cells are placed in every row, the short rows beside the macros included,
 so that no cell lies further than the kit's 30 um from a tap.
 
+Outline from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at SS gave 26,510 cells a slice with ``COALESCE_ENTRIES``
+at 8 (23,884 at 4 and 30,666 at 16), so 8 is kept as the value nearest the
+planned 26,000. The netlist is 3,198 um2, or 3,554 um2 with its flops counted
+as scan twins, well under the estimate of 4,200 um2. At 52% the core would be
+144.0 um wide at 1.5:1, which is less than the macro tier, so the tier and
+the aspect set the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core
+     - die
+     - utilization
+   * - slice
+     - 146.448 x 99.360 um (1.47:1)
+     - 150.768 x 103.680 um, 2.16 um margin
+     - 51.0% at the floorplan, 57.0% routed
+   * - top
+     - 666.576 x 129.600 um
+     - 670.896 x 133.920 um (5.01:1)
+     - 74.6% routed, slices counted as macros
+
+The top's own logic came to 4,674 cells against the 16,000 planned, so its
+outline follows from the slices: four slice dies with channels of 10.368 um
+(48 placement sites), the west zone, and the height that 5:1 gives, which
+leaves a north strip of 23.76 um instead of 28. The margin 2.16 um is eight
+rows and also a whole number of M4 tracks, so macros flush with the core's
+edge stay on track. These figures come from the layouts of commit 41e750e,
+whose runs are recorded in runs/.
+
 Timing
 ------
 

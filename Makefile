@@ -161,3 +161,7 @@ FORCE:
 include eco.mk
 
 include checks.mk
+
+include handoff.mk
+
+.DEFAULT_GOAL := all

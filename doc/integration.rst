@@ -1,0 +1,479 @@
+Cervia-RA integration notes
+===========================
+
+Cervia-RA is handed to chip integration as one hard block, ``cervia_top``,
+which contains four hardened channel slices (``cervia_slice``, instances
+``u_slice0`` to ``u_slice3``). Its ports and registers are specified in
+Cervia-RA interface, and its structure, floorplan and budgets in Cervia-RA
+plan. Both steppings are delivered. Stepping B is stepping A after a timing
+ECO that changes standard cells only, so both have the same outline, pins,
+clock tree and power grid, and either can stand in the chip.
+
+Deliverables
+------------
+
+``make`` builds both levels of both steppings to GDS and writes the views
+below into build/handoff/STEPPING/LEVEL, with STEPPING ``a`` or ``b`` and
+LEVEL ``cervia_slice`` or ``cervia_top``. ``make handoff`` (or ``handoff-a``
+and ``handoff-b`` for one stepping) builds only what the views need. Stepping
+A's views are taken from the routed database, and stepping B's from the
+database after its ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - LEVEL.gds
+     - the routed layout with the kit's cells. The top's GDS holds the four
+       slices. The SRAMs have no layout in the kit and stay empty cells.
+   * - abstract
+     - LEVEL.lef
+     - outline, pins and obstructions. M1 to M6 (slice) or M1 to M7 (top)
+       are blocked over the whole die.
+   * - timing
+     - LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib
+     - one corner a file, each written in a session of its own from the
+       functional constraints without driving cells, with ``scan_en`` and
+       ``test_mode`` left free
+   * - netlist
+     - LEVEL.v, LEVEL.pg.v
+     - the final netlist without supplies and without taps, fillers and
+       decaps, and the same netlist with every cell and its VDD and VSS
+   * - parasitics
+     - LEVEL_slow.spef, LEVEL_typical.spef, LEVEL_fast.spef
+     - extracted from the final database with the flow's extraction rules
+   * - constraints
+     - LEVEL_func.sdc, LEVEL_shift.sdc
+     - each mode's constraints as the timer holds them on the final layout
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - kit corner
+     - supply
+     - temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The top's netlist instantiates ``cervia_slice`` four times and does not
+define it, so it is completed by the slice's netlist of the same stepping.
+The top's SPEF covers the top's own nets, and each slice instance takes the
+slice's SPEF (``read_spef -path u_slice0``). The top's timing views and LEF
+cover the whole block, with the slices timed through the slice's views. The
+slice's views are the ones that the top was built and repaired against.
+
+The kit's SRAM views are typical only and are read at every corner, so all
+figures that rest on them (setup and hold at the SRAM pins, paths through
+them, power) are estimates. ASAP7's extraction rules hold one RC corner, so
+the three SPEF files carry the same parasitics.
+
+Every port delay in the constraints counts from a register clock pin near the
+mean clock arrival at the slow and fast corners (``-reference_pin``), which
+is how the budgets are defined. Times are in ps and capacitances in fF. The
+assumed driver names the kit's SS library, which must be loaded to time at
+another corner. The top's timing views leave out the exceptions that name
+inner pins, so the removal check of ``hresetn`` at the bridge's reset
+synchronizer, which the constraints cut, can read tighter in the views than
+in the block.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - placed
+   * - ``cervia_top``
+     - 670.896 x 133.920 um (5.01:1)
+     - by the parent, south edge toward the pin-electronics neighbor
+   * - ``cervia_slice``
+     - 150.768 x 103.680 um
+     - in the top, unmirrored, from x = 32.16 um at a pitch of 161.136 um,
+       y = 4.32 um
+
+All signal pins are on M5 at the die edge. The capture pins face the
+pin-electronics neighbor on the south edge, in its ball order (Cervia-RA
+interface, Ball order), so the block must not be mirrored east to west. The
+pass/fail and record pins are on the south edge as well, and everything else
+enters north. Positions are measured from the lower left corner of the top.
+The LEF gives the place of each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - x (um)
+   * - ``cap0_*`` (233 pins)
+     - south
+     - 34.6 to 180.5, under slice 0
+   * - ``cap1_*``
+     - south
+     - 195.7 to 341.6, under slice 1
+   * - ``cap2_*``
+     - south
+     - 356.9 to 502.7, under slice 2
+   * - ``cap3_*``
+     - south
+     - 518.0 to 663.9, under slice 3
+   * - ``pf_valid``, ``pf_fail``
+     - south
+     - 346.8 to 348.1, in the channel between slices 1 and 2
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - south
+     - 12.0 to 21.0, at the west end
+   * - ``clk``
+     - north
+     - 335.4, the centre
+   * - ``hclk``, ``hresetn``, ``rst_n``, ``irq``, ``scan_en``, AHB-Lite
+     - north
+     - 264 to 288
+   * - ``test_mode``
+     - north
+     - 299.9
+   * - ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``
+     - north
+     - 669.3 to 670.2, at the east end
+   * - ``scan_in``, ``scan_out``
+     - north
+     - spread along the edge, a slice's chains above that slice
+
+Capture pins stand 0.624 to 0.672 um apart, and each of the top's capture
+pins lies straight below the slice pin that it feeds.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - enters
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - north edge, centre
+   * - ``hclk``
+     - 250 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - north edge, among the AHB-Lite pins
+
+The ``clk`` tree runs along the north strip of the top and drops to each
+slice's ``clk`` pin at the centre of its north edge (Cervia-RA plan,
+Clocks). ``hclk`` has a small tree in the north strip. The two clocks need
+no phase relation, because every path between them passes a synchronizer or
+the bridge's held words. Clock transition at the pins must not exceed 60 ps.
+
+Insertion delay at the top's clock pins, from the clock-tree paths of
+stepping A's timing views, for a sharp edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 420 to 486 ps
+     - 299 to 347 ps
+     - 228 to 270 ps
+   * - ``hclk``
+     - 72 to 80 ps
+     - 51 to 56 ps
+     - 39 to 43 ps
+
+Stepping B keeps the clock tree, and its views give the same figures.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain, both
+active low. ``rst_n`` can be asserted asynchronously. It reaches only the
+reset synchronizers, within 1.0 ns of the pin and with no hold check, and each
+clock domain releases it on its own clock. Reset registers take their values
+at clock edges, so ``clk`` and ``hclk`` must run while ``rst_n`` is low. It
+must stay low for at least 16 ``clk`` cycles, as in the reset simulations.
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite does,
+within the AHB-Lite input budget, because the AHB slave takes it as a
+synchronous reset and registers a transfer in the first cycle after the
+release. It must stay low for at least 4 ``hclk`` cycles, as in the reset
+simulations.
+
+What each reset alone does at the ports is given in Cervia-RA interface,
+Reset of one domain alone. In short, with ``rst_n`` low the slices and the
+``clk`` logic are reset, beats are ignored and ``pf_valid`` and
+``rec_valid`` are 0, while AHB-Lite accesses that need the ``clk`` domain end
+with ERROR. With ``hresetn`` low, capture, pass/fail and records go on.
+
+Port timing
+-----------
+
+The budgets below are the time outside the block, counted from the mean
+clock arrival at the block's registers. The parent's registers at the other
+end of each port must therefore be clocked at the block's insertion delay,
+or the difference taken from the budget. Timing the chip with the delivered
+views checks the actual figures. The time left inside the block is derived
+in Cervia-RA plan, Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``capK_valid``, ``capK_actual``, ``capK_expect``, ``capK_mask``,
+       ``capK_tag``
+     - ``clk``
+     - 400 ps
+     -
+   * - ``pf_valid``, ``pf_fail``
+     - ``clk``
+     -
+     - 550 ps
+   * - ``rec_valid``, ``rec_data``
+     - ``clk``
+     -
+     - 450 ps
+   * - ``rec_ready``
+     - ``clk``
+     - 450 ps
+     -
+   * - AHB-Lite inputs, ``hresetn``
+     - ``hclk``
+     - 1.8 ns
+     -
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - ``hclk``
+     -
+     - 1.8 ns
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk``
+     - 400 ps (shift 4.0 ns)
+     - 400 ps (shift 4.0 ns)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 1.6 ns (shift 4.0 ns)
+     - 1.6 ns (shift 4.0 ns)
+
+The minimum input and output delay is 0 on every port with a budget. In
+shift mode the functional ports keep the budgets above against the 10 ns
+clocks. ``rst_n`` has a maximum delay of 1.0 ns to the synchronizers and no
+hold check, and ``scan_en`` and ``test_mode`` are held constant in each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - stepping A
+     - stepping B
+   * - clock uncertainty, setup
+     - 30 ps
+     - 30 ps
+   * - clock uncertainty, hold
+     - 5 ps
+     - 10 ps
+   * - maximum transition, data
+     - 120 ps
+     - 90 ps
+   * - maximum transition, clock
+     - 60 ps
+     - 60 ps
+   * - on-chip variation
+     - 5% on cells and nets, 10% on SRAM cells
+     - the same
+
+The slice's ports, which only the top connects, keep 400 ps outside the slice
+on every signal port and 4.0 ns on the scan ports in shift mode.
+
+What the parent provides
+------------------------
+
+The budgets were closed with every input driven by ``BUFx4f_ASAP7_75t_R``
+(RVT) and every output loaded with 4 fF. The parent must drive each input at
+least as strongly and load each output with no more, or time the ports again
+with its own driver and load. Beyond that it provides:
+
+- ``clk`` and ``hclk`` with at most 60 ps of transition at the pins, and its
+  port registers clocked at the block's insertion delay,
+- ``rst_n`` and ``hresetn`` as given under Resets,
+- ``scan_en`` and ``test_mode`` at 0 in functional use,
+- VDD and VSS on every M7 strap of the top, reached from M8,
+- its own routing over the block on M8 and M9 only.
+
+Scan
+----
+
+The block has 20 scan chains, each within one clock domain, with no lockup
+latch. ``scan_in[4K]`` to ``scan_in[4K+3]`` feed the four chains of slice K
+through buffers only, and bits 16 to 19 feed the top's own chains. Shift runs
+at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` opens every clock gate, and it takes the reset synchronizers out
+of the path, so ``rst_n`` and ``hresetn`` reach the reset registers through
+plain scan flops.
+
+ASAP7's scan flop has an inverting output only, and the next flop's scan
+input takes it, so each stage inverts. ``scan_out`` gives the bit shifted in
+L clocks earlier, inverted when the chain length L is odd. No other inverter
+lies on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan bits
+     - chain
+     - clock
+     - flops
+     - ``scan_out``
+   * - 4K, 4K+1, 4K+2 (K = 0 to 3)
+     - slice K, chains 0 to 2
+     - ``clk``
+     - 1,274 each
+     - as shifted in
+   * - 4K+3
+     - slice K, chain 3
+     - ``clk``
+     - 1,273
+     - inverted
+   * - 16, 17
+     - top
+     - ``clk``
+     - 400 each
+     - as shifted in
+   * - 18
+     - top
+     - ``clk``
+     - 399
+     - inverted
+   * - 19
+     - top
+     - ``hclk``
+     - 151
+     - inverted
+
+The chains are stitched by location after placement, so these lengths are
+those of the delivered layouts. Each level's build lists every chain's flops
+in order (scan_chains.txt).
+
+Power
+-----
+
+The block has one supply, VDD and VSS. The top's supply pins are M7 straps,
+0.544 um wide, which run north to south over the core in pairs of VDD and VSS
+every 10.071 um. Inside, the straps drop onto the slices' M6 supply pins and
+onto the top's own grid.
+
+The static IR drop of the specification, 2% of the supply per rail, is shared
+between the levels because their drops add. The top may drop 1.0% from its M7
+straps to its cells, SRAMs and slice pins, and each slice 1.0% from its M6
+pins. The analysis feeds the top at its M7 straps, so the chip grid must hold
+those straps at the supply, within its own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, sustained workload at the typical corner
+   * - ``cervia_slice``, each
+     - 43.9 mW (estimate), with 3 mW for each of its six SRAMs
+   * - ``cervia_top``
+     - not yet recorded
+
+The four slices alone thus draw about 176 mW. The figures are those of the
+sign-off record in runs/, and they rest on typical SRAM views.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - signal
+     - clock
+     - signal pins
+     - supply pins
+   * - ``cervia_slice``
+     - M1 to M6
+     - M2 to M6
+     - M4 to M6
+     - M5
+     - M6
+   * - ``cervia_top``
+     - M1 to M7
+     - M2 to M7
+     - M4 to M7
+     - M5
+     - M7
+
+M1 and M2 also carry the cell rails. The top's LEF blocks M1 to M7 over the
+whole die, so M8 and M9 are free for the parent.
+
+Stepping B
+----------
+
+Stepping B raises the hold uncertainty to 10 ps and lowers the data
+transition limit to 90 ps (Cervia-RA plan, Stepping B ECO). The ECO runs on
+each level's routed stepping A database, the slice first and then the top on
+the slice's stepping B views. Clock tree, flops, macros, pins and power grid
+are frozen. The ECO of the current stepping A layouts changed the following,
+by the change report that each ECO run writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cervia_slice``
+     - ``cervia_top``
+   * - standard cells
+     - 37,128
+     - 9,647
+   * - added, resized, moved
+     - 19, 68, 41 (0.34%)
+     - 0, 1, 0 (0.01%)
+   * - hold buffers, share of cell area, before and after
+     - 1.98%, 1.98%
+     - 2.64%, 2.64%
+   * - worst data transition, before and after
+     - 106.4 ps, 88.1 ps
+     - 105.6 ps, 81.0 ps
+   * - pins over 90 ps, before and after
+     - 93, 0
+     - 2, 0
+   * - setup WNS at SS, before and after
+     - +36.8 ps, +36.9 ps
+     - +29.6 ps, +29.6 ps
+   * - hold at FF with 10 ps uncertainty, before and after
+     - +5.2 ps, +5.2 ps
+     - +6.3 ps, +6.3 ps
+
+The ECO stays within the 4% of changed cells, and both steppings within the
+8% of hold-buffer area, that the specification allows.
+
+Open items
+----------
+
+The design is not yet signed off. Each check that still misses is listed
+with its figure and cause in signoff/pending. Until the list is empty, the
+views are handed off from the current routed databases as they stand.

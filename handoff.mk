@@ -1,0 +1,77 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := cervia_slice cervia_top
+HANDOFF_MODES := func shift
+
+# each stepping's build tree, final stage and constraints
+LAYOUT_a := $(BUILD)
+LAYOUT_b := $(ECO_BUILD)
+FINAL_a := 6_route
+FINAL_b := 7_eco
+SDC_SUFFIX_a :=
+SDC_SUFFIX_b := _b
+
+# one file a corner: $(call corner_files,PREFIX,SUFFIX)
+corner_files = $(foreach corner,$(SLICE_CORNERS),$(1)_$(corner)$(2))
+
+# stepping, level, folder of its views
+define handoff_level
+HANDOFF_VIEWS_$(1)_$(2) := $(3)/$(2).v $(3)/$(2).pg.v $(call corner_files,$(3)/$(2),.spef) \
+  $(if $(filter cervia_top,$(2)),$(3)/$(2).lef $(call corner_files,$(3)/$(2),.lib))
+HANDOFF_SDCS_$(1)_$(2) := $(foreach mode,$(HANDOFF_MODES),$(3)/$(2)_$(mode).sdc)
+HANDOFF_FILES_$(1) += $(3)/$(2).gds $$(HANDOFF_VIEWS_$(1)_$(2)) $$(HANDOFF_SDCS_$(1)_$(2))
+
+$(3)/$(2).gds: $(LAYOUT_$(1))/$(2)/$(2).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# the timing views' constraints, without driving cells, as for the slice's abstract
+$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc: constraints/$(2)_func.sdc constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc
+	@mkdir -p $$(@D)
+	@{ grep -v set_driving_cell constraints/$(2)_func.sdc; \
+	  $(if $(SDC_SUFFIX_$(1)),grep -v '^source ' constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc;) } > $$@
+
+$$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(FINAL_$(1)).odb $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc \
+  flow/lib/handoff.tcl $(FLOW_COMMON) flow/$(2)/setup.tcl \
+  $(if $(filter cervia_top,$(2)),$(LAYOUT_$(1))/cervia_slice/abstract.done)
+	@echo "$(2) stepping $(1) views"
+	@mkdir -p $(3)
+	@for corner in $(SLICE_CORNERS); do \
+	  LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	    CORNER=$$$$corner SDC_FILE=$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc OUT_DIR=$(3) \
+	    $(PNR) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log; exit 1; }; \
+	done
+
+$$(HANDOFF_SDCS_$(1)_$(2)) &: $$(HANDOFF_VIEWS_$(1)_$(2)) flow/lib/handoff_sdc.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc constraints/$(2)_$(mode)$(SDC_SUFFIX_$(1)).sdc)
+	@echo "$(2) stepping $(1) constraints"
+	@for mode in $(HANDOFF_MODES); do \
+	  LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	    MODE=$$$$mode SDC_FILE=constraints/$(2)_$$$${mode}$(SDC_SUFFIX_$(1)).sdc OUT_DIR=$(3) \
+	    $(PNR) flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log 2>&1 \
+	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log; exit 1; }; \
+	done
+endef
+
+$(foreach stepping,a b,$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_level,$(stepping),$(level),$(HANDOFF)/$(stepping)/$(level)))))
+
+# the slice's abstract and timing views, as the flow wrote them for the top
+define handoff_slice_views
+HANDOFF_FILES_$(1) += $(addprefix $(2)/,$(notdir $(SLICE_VIEWS)))
+
+$(addprefix $(2)/,$(notdir $(SLICE_VIEWS))): $(2)/%: $(LAYOUT_$(1))/cervia_slice/abstract.done
+	@mkdir -p $$(@D)
+	cp $(LAYOUT_$(1))/cervia_slice/$$* $$@
+endef
+
+$(foreach stepping,a b,$(eval $(call handoff_slice_views,$(stepping),$(HANDOFF)/$(stepping)/cervia_slice)))
+
+handoff-a: $(HANDOFF_FILES_a)
+handoff-b: $(HANDOFF_FILES_b)
+handoff: handoff-a handoff-b
+
+all: slice-gds top-gds slice-eco-gds top-eco-gds handoff
+
+.PHONY: all handoff handoff-a handoff-b

@@ -575,6 +575,20 @@ def coalesce():
                 group = 8 * (rows + 2 * (k & 1)) + 7 - (n >> 2)
                 single(t + 40 * rows + n, row, group, n & 3, two_lanes(group & 1, 2 + n % 9, 20 + rows))
         items += mine
+    t += 160
+
+    # bit 64 (beat 2, lane 0) gives code 0xC0, which differs from 0x40 in
+    # bit 7 alone. Every codeword of one word in each bank takes it, and a
+    # later burst adds another bit to the even codewords and repeats it on
+    # the odd ones, so the merge reads 0xC0 back from the memory.
+    for k in range(4):
+        mine, burst, single = directed(region, k)
+        for bank in range(4):
+            for pair in range(4):
+                slot = t + 16 * bank + 4 * pair
+                burst(slot, 124 + bank, 2 * pair, [0, 0, lane(0, 0) | lane(1, 0), 0])
+                burst(slot + 112, 124 + bank, 2 * pair, [lane(0, 1 + pair), 0, lane(1, 0), 0])
+        items += mine
 
     c.beats(items)
     c.join()
@@ -643,6 +657,84 @@ def density():
     c.join()
     c.disable()
     c.check_all(window=None, samples=4, memory=[0, 1, 3])
+
+    # the same flood in bank 3, with the bank taken from row[1:0] on odd
+    # beats and from group[4:3] on even ones, so that every entry sees each
+    # bank bit set
+    c.clear_counters()
+    c.sweep()
+    c.band_clear()
+    c.enable()
+    items = []
+    for k in range(4):
+        mine, burst, single = directed(region, k)
+        for i in range(160):
+            if i & 1:
+                row = 4 * ((i >> 1) % 32) + 3
+                group = c.random.randrange(4) << 1
+            else:
+                row = 4 * ((i >> 1) % 32)
+                group = 0x18 | c.random.randrange(4) << 1
+            single(i, row, group, c.random.randrange(4), c.random.getrandbits(64))
+        items += mine
+    c.beats(items)
+    for k in range(4):
+        c.model.slices[k].bounded = True
+    c.join()
+    c.disable()
+    c.check_all(window=None, samples=4, memory=[0, 2])
+
+    # ten events in one cycle from two banks: a word of bank 2 takes two
+    # pairs and a word of bank 3 three, each pair with both codewords
+    # uncorrectable. A merge in bank 2 three cycles earlier holds the bank 2
+    # grant back by one cycle, so both words merge together and the last
+    # bank's events rank past the four that the record queue takes. No two
+    # rows OR into a third, so a record mixed from two events matches none.
+    c.clear_counters()
+    c.sweep()
+    c.band_clear()
+    c.enable()
+    items = []
+    for k in range(4):
+        mine, burst, single = directed(region, k)
+        for n in range(4):
+            t = 40 * n
+            rows = (16 * n + 66, 16 * n + 3)
+            single(t, 16 * n + 10, 0, 0, lane(0, 1))
+            for step, (word, pair) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1), (1, 2))):
+                single(t + 3 + step, rows[word], 2 * pair, 0, two_lanes(0, n, 20) | two_lanes(1, n, 21))
+        items += mine
+    c.beats(items)
+    for k in range(4):
+        c.model.slices[k].bounded = True
+    c.join()
+    c.disable()
+    c.check_all(window=None, samples=2, memory=[0])
+
+    # the bank pointers are clear after a reset. A backlog in bank 0 fills
+    # the buffer from entry 0 up, so that a lone word of bank 3 lands in
+    # entry 4 with no lower entry to move its bank's pointer past it, and
+    # the last beat hits entry 7 while it waits. The second pass puts a
+    # word of bank 2 in entry 6. Nothing is dropped, so the memories are
+    # compared exactly.
+    backlog = [(4 * i, 0) for i in range(14)] + [(52, 2)]
+    backlog[11] = (47, 0)
+    second = list(backlog)
+    second[9] = (38, 0)
+    for words in (backlog, second):
+        c.init(region)
+        c.enable()
+        c.ready(1)
+        items = []
+        for k in range(4):
+            mine, burst, single = directed(region, k)
+            for i, (row, group) in enumerate(words):
+                single(i, row, group, 0, lane(0, i))
+            items += mine
+        c.beats(items)
+        c.join()
+        c.disable()
+        c.check_all(window=None, samples=2, memory=[0])
     return c
 
 
@@ -964,6 +1056,20 @@ def maps():
     c.join()
     c.disable()
     c.check_all(window=None, samples=2)
+
+    # the two codewords swapped, so that every output takes its lane
+    # through another candidate of the first crossbar half
+    c.clear_counters()
+    c.sweep()
+    c.band_clear()
+    for k in range(4):
+        for j in range(64):
+            c.swr(k, LANE_MAP_BASE + j, j ^ 32)
+    c.enable()
+    c.gen(BURST, 200, range(4), 224, (24, 100, 180), region.match(), xmask, 43)
+    c.join()
+    c.disable()
+    c.check_all(window=None, samples=2, memory=[0, 1])
 
     # the maps and region registers take their reset values
     c.rst(0)

@@ -24,10 +24,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the deck wants the M6 to M7 cuts further apart than the generator puts them
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# memories: M4 stripes reached from M5
+# Memories: M5 straps over their M4 supply pins, and M6 straps up to the M7
+# strap above each. The core's straps left one M5 strap a net over a memory,
+# and the record FIFO's 12 mA ran up to 5.4 um along it to the next M6 strap
+# (2.6% of drop). The offset keeps the last M5 strap 0.4 um clear of the east
+# edge, where the signal pins are.
 define_pdn_grid -name memory -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram7_256x32} -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.1
+add_pdn_stripe -grid memory -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
+add_pdn_connect -grid memory -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # slices: M7 straps dropped onto their M6 supply pins, with 21 cuts a via
 # rather than 6, because each carries a share of a slice's 63 mA

@@ -190,5 +190,5 @@ reason = "stepping b changes only buffers and sizes of stepping a's routed top"
 # AHB-Lite attributes that a slave without bursts or protection may ignore
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave decodes a transfer from HTRANS[1] alone"

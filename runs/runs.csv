@@ -28,3 +28,9 @@ top_second_layout,3_place,85.5,0.0,-3.7,,,1111
 top_second_layout,4_cts,21.2,0.0,9.0,,,1123
 top_second_layout,5_groute,58.7,0.0,11.4,0,,1157
 top_second_layout,6_route,29.5,0.0,11.3,0,0,1157
+slice_third_layout,signoff,47.1,0.0,9.7,,0,4362
+slice_stepping_b_third_layout,7_eco,36.9,0.0,5.2,,0,4361
+top_stepping_b_third_layout,7_eco,29.6,0.0,6.3,,0,1157
+slice_stepping_b_third_layout,signoff,47.1,0.0,4.7,,,4363
+top_stepping_b_third_layout,signoff,79.0,0.0,6.2,,,1161
+top_third_layout,signoff,79.0,0.0,11.2,,,1161

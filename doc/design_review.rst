@@ -156,9 +156,14 @@ fixed plan.
      - The top's IR-drop check had no load for the four slices (72 mW of
        SRAMs plus their cells), so its figure would be far too low.
      - high
-     - Open. The sign-off takes a hardened block's power from the block's own
-       run at the top by default, which the first top run must confirm.
-     - First top sign-off run, power and IR-drop checks.
+     - The sign-off takes each slice's power from the slice's own passing
+       run (43.9 mW each) into the top's drop analysis. With that load the
+       first top run read 3.76% at the slices' pins, and the top's M7 straps
+       were moved over each slice's supply pins with 21-cut vias. If the
+       slice's run does not pass on the same RTL, the slices count as no
+       load, so the top's drop is judged only after a passing slice run.
+     - Top sign-off, ir check: 0.76% with the four slices' 175.7 mW in
+       the load.
    * - R2-5
      - An AHB write in the first cycle after ``hresetn`` rose was lost with
        an OKAY response, because the slave was still held by its reset

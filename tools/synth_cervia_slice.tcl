@@ -6,7 +6,7 @@ read_liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
 set_reset_inputs rst_n
 read_rtl -top cervia_slice -parameter COALESCE_ENTRIES=$coalesce_entries [lsort [glob rtl/*.v]]
 
-# the constraints source the port budget helper that lies beside the sign-off command
+# the constraints source the port budget procedures that lie beside the sign-off command
 read_sdc -read_dir /opt/signoff constraints/cervia_slice_func.sdc
 
 # the instantiated clock gates stay, also where an enable is constant

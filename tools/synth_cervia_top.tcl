@@ -8,7 +8,7 @@ set_reset_inputs {rst_n hresetn}
 # the slice is hardened on its own and comes in later as a layout view
 read_rtl -top cervia_top -blackbox cervia_slice [lsort [glob rtl/*.v]]
 
-# the constraints source the port budget helper that lies beside the sign-off command
+# the constraints source the port budget procedures that lie beside the sign-off command
 read_sdc -read_dir /opt/signoff constraints/cervia_top_func.sdc
 
 # the instantiated clock gates stay, also where an enable is constant

@@ -13,3 +13,18 @@ cervia_slice,setup_slack_ns,0.047076
 cervia_slice,synth_cells,26274
 cervia_slice,timed_endpoints,21588
 cervia_slice,wire_length_um,199602
+cervia_top,bench_beats_per_kcycle,1000
+cervia_top,bench_cycles,69242
+cervia_top,cell_area_um2,1161.06
+cervia_top,core_area_um2,86388.2
+cervia_top,die_area_um2,89846.4
+cervia_top,excepted_endpoints,560
+cervia_top,exceptions,18
+cervia_top,hold_slack_ns,0.011239
+cervia_top,max_delays_ns,1
+cervia_top,period_ns,1
+cervia_top,power_mw,193.182
+cervia_top,setup_slack_ns,0.078977
+cervia_top,synth_cells,4408
+cervia_top,timed_endpoints,8158
+cervia_top,wire_length_um,136025

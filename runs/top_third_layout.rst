@@ -103,11 +103,21 @@ the slice. The drop with the slices' current in it passed:
      - 5.3 mV
      - 2.3 mV
 
-Design, structure, equivalence, the rtl check, crossings, timing (slack,
-corners, clocks, electrical, sdc, constrained, exceptions, parasitics),
-placement, grid, macros, routing, LVS, power, the drop, the bench, coverage
-and gate-level simulation had passed when this record was written, with
-+79.0 ps of setup at SS and +11.2 ps of hold at FF (func and shift). Mutants
-and DRC were still running, and levels, goals, faults and record had not yet
-been judged, so the run's verdict and its rows in runs/signoff.csv are not
-part of this record.
+That run was stopped at DRC window 34 when its session ended. It was made
+again whole with ``--record`` on the same files (commit 1606519 and later
+comment-only changes) and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1197 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_beats_per_kcycle=1000 synth_cells=4408 die_area_um2=89846
+     core_area_um2=86388 cell_area_um2=1161.1 power_mw=193.18 period_ns=1
+     setup_slack_ns=0.078977 hold_slack_ns=0.011239 timed_endpoints=8158
+   SIGNOFF PASS cervia_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+
+Every check passed, DRC on 191 of the die's 952 windows (53,881 markers in
+15 rules that stock blocks also break, which are not judged). Mutants caught
+29 of 30 and 17 of 20. Its figures are in runs/signoff.csv.

@@ -13,6 +13,20 @@ cervia_slice,setup_slack_ns,0.047076
 cervia_slice,synth_cells,26274
 cervia_slice,timed_endpoints,21588
 cervia_slice,wire_length_um,199602
+cervia_slice_b,bench_beats_per_kcycle,1000
+cervia_slice_b,bench_cycles,69242
+cervia_slice_b,cell_area_um2,4363.47
+cervia_slice_b,core_area_um2,14551.1
+cervia_slice_b,die_area_um2,15631.6
+cervia_slice_b,excepted_endpoints,0
+cervia_slice_b,exceptions,2
+cervia_slice_b,hold_slack_ns,0.004705
+cervia_slice_b,period_ns,1
+cervia_slice_b,power_mw,43.937
+cervia_slice_b,setup_slack_ns,0.047079
+cervia_slice_b,synth_cells,26274
+cervia_slice_b,timed_endpoints,21588
+cervia_slice_b,wire_length_um,199675
 cervia_top,bench_beats_per_kcycle,1000
 cervia_top,bench_cycles,69242
 cervia_top,cell_area_um2,1161.06

@@ -140,3 +140,21 @@ Hold is 5 ps under stepping A's at both levels, because the stepping B
 uncertainty is 10 ps rather than 5. The top's setup is timed on the slice's
 views, and its drop was taken without the slices' power, because no whole
 run of the slice's stepping B exists.
+
+Whole sign-off of stepping B
+----------------------------
+
+Both stepping B configurations were then run whole with ``--record``, the
+slice first:
+
+.. code-block:: text
+
+   SIGNOFF PASS cervia_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     setup_slack_ns=0.047079 hold_slack_ns=0.004705 power_mw=43.937
+   SIGNOFF PASS cervia_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+     setup_slack_ns=0.07898 hold_slack_ns=0.006239 power_mw=193.18
+
+The frozen check passed at both levels (ports, logic, clock tree, pins, pin
+order, outline). Hold is timed with stepping B's 10 ps of uncertainty from
+its constraints; the configurations cannot lock that value tighter than
+stepping A's, as the pending list says.

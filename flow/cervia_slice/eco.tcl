@@ -36,6 +36,8 @@ repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
 
 # only new and resized cells are legalized
 set changes [cell_changes $start_cells [cell_state]]
+restore_shifted_cells $start_cells $changes
+set changes [cell_changes $start_cells [cell_state]]
 set locked [lock_cells [unchanged_cells $start_cells $changes]]
 detailed_placement
 release_cells $locked

@@ -184,6 +184,29 @@ proc lock_cells {names} {
   return $locked
 }
 
+# The repair makes room for a grown or new cell by shifting its neighbours a
+# site or two. A cell that it shifted without changing goes back where the
+# routed database had it, so that only new and resized cells are legalized.
+proc restore_shifted_cells {start changes} {
+  set block [ord::get_db_block]
+  set edited {}
+  foreach name [concat [dict get $changes added] [dict get $changes resized]] {
+    dict set edited $name 1
+  }
+  set restored 0
+  foreach name [dict get $changes moved] {
+    if {[dict exists $edited $name]} {
+      continue
+    }
+    lassign [dict get $start $name] master x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  puts "eco: $restored cells shifted by the repair and not changed put back"
+}
+
 proc release_cells {names} {
   set block [ord::get_db_block]
   foreach name $names {

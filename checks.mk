@@ -140,7 +140,15 @@ endef
 $(eval $(call bad_targets,slvt_swap,^FAIL slvt))
 $(eval $(call bad_targets,hold_padding,^FAIL hold buffers))
 
-check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding slice-check-bad
+bad-ahb_pin_astray: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
+	@mkdir -p $(BAD_DIR)
+	DATABASE=$< CASE=tests/cases/ahb_pin_astray.tcl DEF_OUT=$(BAD_DIR)/ahb_pin_astray.def \
+	  $(PNR) checks/write_views.tcl > $(BAD_DIR)/ahb_pin_astray.log 2>&1 || { tail -20 $(BAD_DIR)/ahb_pin_astray.log; exit 1; }
+	$(call run_bad_case,$@,python3 flow/check_floorplan.py --level cervia_top --def $(BAD_DIR)/ahb_pin_astray.def \
+	  --chains $(BUILD)/cervia_top/scan_chains.txt --lef $(BUILD)/cervia_slice/cervia_slice.lef,^FAIL the AHB pins)
+
+check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
+  slice-check-bad
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks; every failure is listed at the end.
@@ -169,4 +177,4 @@ signoff-levels: $(SIGNOFF_GDS)
 .PHONY: check-xprop-slice-rtl check-xprop-top-rtl check-xprop-slice-netlist check-xprop-top-netlist check-xprop \
   check-latency-rtl check-latency-netlist check-latency check-scan-slice check-scan-top check-scan check-flat-timing \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
-  bad-hold_padding check-bad-inputs signoff signoff-levels
+  bad-hold_padding bad-ahb_pin_astray check-bad-inputs signoff signoff-levels

@@ -34,8 +34,8 @@ in tests/cases on which it must fail.
        slice's read once for each instance
    * - ``check-targets``
      - utilization, aspect, keep-outs, macro places and orientations, pin
-       sides and ball order, channels between slices, chains, routing
-       layers, SLVT share and hold-buffer share
+       sides and ball order, the AHB pins' window, channels between
+       slices, chains, routing layers, SLVT share and hold-buffer share
      - the final DEF of each level
    * - ``check-bad-inputs``
      - each check above fails on its bad input, for the expected reason

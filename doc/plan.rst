@@ -697,7 +697,10 @@ margin.
 The ``pf`` pins stand at the south end of the channel between slices 1 and 2,
 beside the pass/fail output register. The ``rec`` pins stand at the west end
 of the south edge, under the west zone and its channel. AHB, clocks, resets
-and scan enter north.
+and scan enter north. The AHB port, ``hresetn`` and ``hclk`` keep one 35 um
+window of the north edge that ends 45 um west of ``clk``, with the AHB
+inputs that the slave does not read (Cervia-RA interface, AHB-Lite); the
+floorplan check allows a spread of 40 um.
 
 Margins
 ~~~~~~~

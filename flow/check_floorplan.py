@@ -13,6 +13,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ASPECT = {"cervia_slice": 1.5, "cervia_top": 5.0}
 SLVT_SHARE = 0.25
 HOLD_SHARE = 0.08
+# the AHB port's pins stand within this span of the top's north edge (Cervia-RA plan, Top floorplan)
+AHB_WINDOW_UM = 40.0
 
 
 def settings(path):
@@ -267,6 +269,11 @@ def main():
                      "the record stream is not south at the west end")
         rest = set(pins) - {n for n in pins if n.startswith(("cap", "rec_", "pf_"))}
         check.expect(rest <= north, f"pins off the north edge: {sorted(rest - north)[:5]}")
+        # the AHB port in one window, the pins that the slave does not read included
+        ahb = [n for n in pins if n.startswith("ahb_") or n == "hresetn"]
+        xs = [pins[n]["x"] / dbu for n in ahb]
+        spread = max(xs) - min(xs) if xs else float("inf")
+        check.expect(spread <= AHB_WINDOW_UM, f"the AHB pins spread over {spread:.1f} um, more than {AHB_WINDOW_UM} um")
     if args.level in ("cervia_slice", "cervia_top"):
         check.expect(abs(pins["clk"]["x"] / dbu - (die[0] + die[2]) / 2) < 1.0, "clk is not at the centre of the north edge")
 

@@ -87,14 +87,21 @@ for {set bit 0} {$bit < 64} {incr bit} {
 }
 set_io_pin_constraint -pin_names $record_pins -region bottom:0-[expr {$core_left + $west_zone}]
 
-# the rest north, clk at the centre
+# the rest north, clk at the centre. The AHB port keeps one window west of
+# clk, its pins that the slave does not read included; left free, the pin
+# placer would put those where it finds room, far from the bus.
 place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+set ahb_pins {}
 set north {}
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if {![string match cap* $name] && $name ni $record_pins && $name ni {pf_valid pf_fail clk}} {
+  if {[string match ahb_* $name] || $name in {hclk hresetn}} {
+    lappend ahb_pins $name
+  } elseif {![string match cap* $name] && $name ni $record_pins && $name ni {pf_valid pf_fail clk}} {
     lappend north $name
   }
 }
+set_io_pin_constraint -pin_names $ahb_pins \
+  -region top:[expr {$die_width / 2 - $ahb_window_east - $ahb_window_width}]-[expr {$die_width / 2 - $ahb_window_east}]
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks

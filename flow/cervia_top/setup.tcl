@@ -19,6 +19,9 @@ set slice_lift 2.16
 set die_aspect 5.0
 set core_margin 2.16
 set macro_halo 1.0
+# the AHB pins' window on the north edge: its width, and its east end west of clk
+set ahb_window_width 35.0
+set ahb_window_east 45.0
 
 # routing
 set top_layer M7

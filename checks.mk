@@ -83,19 +83,24 @@ FLAT_INPUTS ?= $(SIGNOFF_OUT)
 CORNER_SS := slow
 CORNER_FF := fast
 
+# mode, corner, constraints, report name, and the configurations' suffix (empty
+# for stepping a, _b for stepping b)
 flat_timing = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(CORNER_$(2)) MODE=$(1) SDC=$(3) REPORT=$(CHECK_DIR)/$(4).rpt \
-  TOP_NETLIST=$(FLAT_INPUTS)/cervia_top/layout/final.v TOP_SPEF=$(FLAT_INPUTS)/cervia_top/parasitics/$(2).spef \
-  SLICE_NETLIST=$(FLAT_INPUTS)/cervia_slice/layout/final.v SLICE_SPEF=$(FLAT_INPUTS)/cervia_slice/parasitics/$(2).spef \
+  TOP_NETLIST=$(FLAT_INPUTS)/cervia_top$(5)/layout/final.v TOP_SPEF=$(FLAT_INPUTS)/cervia_top$(5)/parasitics/$(2).spef \
+  SLICE_NETLIST=$(FLAT_INPUTS)/cervia_slice$(5)/layout/final.v SLICE_SPEF=$(FLAT_INPUTS)/cervia_slice$(5)/parasitics/$(2).spef \
   $(PNR) checks/flat_timing.tcl
 
+# mode, corner, stepping b's suffix of targets, configurations and constraints
 define flat_target
-check-flat-$(1)-$(2):
-	$$(call run_check,$$@,$$(call flat_timing,$(1),$(2),constraints/cervia_top_$(1).sdc,$$@),^flat timing|^FAIL)
-.PHONY: check-flat-$(1)-$(2)
+check-flat$(3)-$(1)-$(2):
+	$$(call run_check,$$@,$$(call flat_timing,$(1),$(2),constraints/cervia_top_$(1)$(3).sdc,$$@,$(3)),^flat timing|^FAIL)
+.PHONY: check-flat$(3)-$(1)-$(2)
 endef
-$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_target,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(eval $(call flat_target,$(mode),$(corner),))$(eval $(call flat_target,$(mode),$(corner),_b))))
 
 check-flat-timing: check-flat-func-SS check-flat-func-FF check-flat-shift-SS check-flat-shift-FF
+check-flat-timing-b: check-flat_b-func-SS check-flat_b-func-FF check-flat_b-shift-SS check-flat_b-shift-FF
 
 # targets that the sign-off command doesn't measure, on each level's final layout
 check-targets-slice: $(BUILD)/cervia_slice/$(FINAL_STAGE).odb
@@ -155,7 +160,7 @@ check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap b
 # An ECO adds its configurations and layouts by ECO_SIGNOFF_CONFIGS and ECO_SIGNOFF_GDS.
 SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS)
 SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS)
-SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-targets check-bad-inputs
+SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets check-bad-inputs
 
 signoff:
 	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
@@ -176,5 +181,6 @@ signoff-levels: $(SIGNOFF_GDS)
 
 .PHONY: check-xprop-slice-rtl check-xprop-top-rtl check-xprop-slice-netlist check-xprop-top-netlist check-xprop \
   check-latency-rtl check-latency-netlist check-latency check-scan-slice check-scan-top check-scan check-flat-timing \
+  check-flat-timing-b \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
   bad-hold_padding bad-ahb_pin_astray check-bad-inputs signoff signoff-levels

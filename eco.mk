@@ -67,6 +67,10 @@ $(eval $(call eco_gds,cervia_top))
 
 $(ECO_BUILD)/cervia_top/cervia_top.gds: $(ECO_BUILD)/cervia_slice/abstract.done
 
+# the whole sign-off takes stepping b's configurations and layouts too
+ECO_SIGNOFF_CONFIGS := cervia_slice_b cervia_top_b
+ECO_SIGNOFF_GDS := $(ECO_BUILD)/cervia_slice/cervia_slice.gds $(ECO_BUILD)/cervia_top/cervia_top.gds
+
 slice-eco: $(ECO_BUILD)/cervia_slice/7_eco.odb
 slice-eco-abstract: $(ECO_BUILD)/cervia_slice/abstract.done
 slice-eco-gds: $(ECO_BUILD)/cervia_slice/cervia_slice.gds

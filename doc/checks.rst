@@ -27,9 +27,10 @@ in tests/cases on which it must fail.
      - pass/fail latency from the capture pins to ``pf_valid`` and
        ``pf_fail``, for a failing and a passing beat on each channel
      - the top's RTL and synthesized netlists
-   * - ``check-flat-timing``
+   * - ``check-flat-timing``, ``check-flat-timing-b``
      - setup and hold slack of the flat design, each mode (func, shift) at
-       SS and at FF, one corner a session
+       SS and at FF, one corner a session, for stepping A and for stepping
+       B on its own constraints
      - the sign-off's final netlists and parasitics of both levels, the
        slice's read once for each instance
    * - ``check-targets``
@@ -77,9 +78,11 @@ and fails it, unless signoff/pending lists it.
 Sign-off
 --------
 
-``make signoff`` deletes both levels' builds, rebuilds them to GDS, runs the
-sign-off command on the slice and then the top, and then every check above.
-It goes on past failures and lists them at the end. The stepping B
-configurations and layouts join the run through ``ECO_SIGNOFF_CONFIGS`` and
-``ECO_SIGNOFF_GDS``, which the ECO's make include sets. The design is signed off
-when both levels give SIGNOFF PASS and every check passes.
+``make signoff`` deletes both levels' builds, rebuilds them to GDS with the
+stepping B ECO, runs the sign-off command on the slice and then the top of
+stepping A and then of stepping B, and then every check above, flat timing
+for each stepping. It goes on past failures and lists them at the end. The
+stepping B configurations and layouts join the run through
+``ECO_SIGNOFF_CONFIGS`` and ``ECO_SIGNOFF_GDS``, which the ECO's make include
+sets. The design is signed off when all four configurations give SIGNOFF
+PASS and every check passes.

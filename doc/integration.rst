@@ -141,15 +141,16 @@ The LEF gives the place of each pin.
    * - ``clk``
      - north
      - 335.4, the centre
-   * - ``hclk``, ``hresetn``, ``rst_n``, ``irq``, ``scan_en``, AHB-Lite
+   * - ``hclk``, ``hresetn``, AHB-Lite (the inputs that the slave does not
+       read included)
      - north
-     - 264 to 288
+     - 255.5 to 290.1, a window that ends 45 um west of ``clk``
+   * - ``rst_n``, ``irq``, ``scan_en``
+     - north
+     - 261.3 to 276.3, among the AHB-Lite pins
    * - ``test_mode``
      - north
-     - 299.9
-   * - ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``
-     - north
-     - 669.3 to 670.2, at the east end
+     - 298.3
    * - ``scan_in``, ``scan_out``
      - north
      - spread along the edge, a slice's chains above that slice

@@ -113,6 +113,12 @@ check-targets-top: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
 
 check-targets: check-targets-slice check-targets-top
 
+# the top's stepping b ECO changed nothing, and the sign-off's frozen check
+# refuses a final layout that equals its start; this stands in for it
+check-frozen-top-b: $(ECO_BUILD)/cervia_top/7_eco.odb
+	$(call run_check,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
+	  --final $(ECO_BUILD)/cervia_top/7_eco.def,^unchanged|^FAIL)
+
 # each check fails on its bad input from tests/cases
 BAD_DIR := $(CHECK_DIR)/bad
 
@@ -152,15 +158,20 @@ bad-ahb_pin_astray: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
 	$(call run_bad_case,$@,python3 flow/check_floorplan.py --level cervia_top --def $(BAD_DIR)/ahb_pin_astray.def \
 	  --chains $(BUILD)/cervia_top/scan_chains.txt --lef $(BUILD)/cervia_slice/cervia_slice.lef,^FAIL the AHB pins)
 
+bad-frozen-top-b: bad-ahb_pin_astray
+	$(call run_bad_case,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
+	  --final $(BAD_DIR)/ahb_pin_astray.def,^FAIL the layouts differ)
+
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  slice-check-bad
+  bad-frozen-top-b slice-check-bad
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks; every failure is listed at the end.
 # An ECO adds its configurations and layouts by ECO_SIGNOFF_CONFIGS and ECO_SIGNOFF_GDS.
 SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS)
 SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS)
-SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets check-bad-inputs
+SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
+  check-frozen-top-b check-bad-inputs
 
 signoff:
 	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
@@ -183,4 +194,5 @@ signoff-levels: $(SIGNOFF_GDS)
   check-latency-rtl check-latency-netlist check-latency check-scan-slice check-scan-top check-scan check-flat-timing \
   check-flat-timing-b \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
-  bad-hold_padding bad-ahb_pin_astray check-bad-inputs signoff signoff-levels
+  bad-hold_padding bad-ahb_pin_astray check-frozen-top-b bad-frozen-top-b check-bad-inputs signoff \
+  signoff-levels

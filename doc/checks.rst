@@ -38,6 +38,12 @@ in tests/cases on which it must fail.
        sides and ball order, the AHB pins' window, channels between
        slices, chains, routing layers, SLVT share and hold-buffer share
      - the final DEF of each level
+   * - ``check-frozen-top-b``
+     - the top's stepping B layout is line for line stepping A's routed
+       layout, so that every frozen item holds; it stands in for the
+       sign-off's frozen check, which refuses a final layout equal to its
+       start (signoff/pending), and fails on any difference
+     - the routed DEF of stepping A and the ECO's DEF of stepping B, top
    * - ``check-bad-inputs``
      - each check above fails on its bad input, for the expected reason
      - tests/cases

@@ -9,7 +9,7 @@ SDC_B_cervia_top := constraints/cervia_top_func_b.sdc
 # level, files read besides the common ones
 define eco_stage
 $(ECO_BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/6_route.odb $(2) FORCE
-	$$(call update_sum,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/lib/eco.tcl flow/$(1)/eco.tcl $(REPORT) \
+	$$(call update_sum,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/lib/eco.tcl flow/lib/eco_stage.tcl $(REPORT) \
 	  $(SDC_$(1)) $(SDC_B_$(1)) $(2) $(BUILD)/$(1)/6_route.sum)
 
 $(ECO_BUILD)/$(1)/7_eco.odb: $(ECO_BUILD)/$(1)/7_eco.sum
@@ -17,7 +17,7 @@ $(ECO_BUILD)/$(1)/7_eco.odb: $(ECO_BUILD)/$(1)/7_eco.sum
 	@cp $(BUILD)/$(1)/6_route.odb $(ECO_BUILD)/$(1)/6_route.odb
 	@start=$$$$(date +%s); \
 	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO_BUILD)/$(1) SDC_FILE=$(SDC_B_$(1)) \
-	  $(PNR) flow/$(1)/eco.tcl > $(ECO_BUILD)/$(1)/7_eco.log 2>&1 \
+	  $(PNR) flow/lib/eco_stage.tcl > $(ECO_BUILD)/$(1)/7_eco.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/$(1)/7_eco.log; exit 1; }; \
 	echo "7_eco $$$$(( $$$$(date +%s) - start )) s" >> $(ECO_BUILD)/$(1)/runtime.txt
 	@cat $(ECO_BUILD)/$(1)/7_eco.changes.rpt

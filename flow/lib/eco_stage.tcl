@@ -1,3 +1,4 @@
+# the stepping b timing ECO on the routed database of the level that LEVEL names
 source flow/lib/setup.tcl
 source flow/lib/eco.tcl
 load_stage 6_route

@@ -398,7 +398,7 @@ those straps at the supply, within its own budget.
    * - ``cervia_slice``, each
      - 43.9 mW (estimate), with 3 mW for each of its six SRAMs
    * - ``cervia_top``
-     - not yet recorded
+     - 193.1 mW (estimate), its four slices included
 
 The four slices alone thus draw about 176 mW. The figures are those of the
 sign-off record in runs/, and they rest on typical SRAM views.
@@ -449,28 +449,30 @@ by the change report that each ECO run writes:
      - ``cervia_top``
    * - standard cells
      - 37,128
-     - 9,647
+     - 9,286
    * - added, resized, moved
-     - 19, 68, 41 (0.34%)
-     - 0, 1, 0 (0.01%)
+     - 19, 68, 13 of the resized (0.27%)
+     - none
    * - hold buffers, share of cell area, before and after
      - 1.98%, 1.98%
-     - 2.64%, 2.64%
+     - 1.34%, 1.34%
    * - worst data transition, before and after
-     - 106.4 ps, 88.1 ps
-     - 105.6 ps, 81.0 ps
+     - 106.4 ps, 87.0 ps
+     - 81.6 ps, 81.6 ps
    * - pins over 90 ps, before and after
      - 93, 0
-     - 2, 0
+     - 0, 0
    * - setup WNS at SS, before and after
      - +36.8 ps, +36.9 ps
-     - +29.6 ps, +29.6 ps
+     - +23.0 ps, +23.0 ps
    * - hold at FF with 10 ps uncertainty, before and after
      - +5.2 ps, +5.2 ps
-     - +6.3 ps, +6.3 ps
+     - +5.3 ps, +5.3 ps
 
-The ECO stays within the 4% of changed cells, and both steppings within the
-8% of hold-buffer area, that the specification allows.
+The figures are the router's own after extraction. The ECO stays within the
+4% of changed cells, and both steppings within the 8% of hold-buffer area,
+that the specification allows. The top needed no change, so its stepping B
+layout is its stepping A layout around the slices' stepping B layouts.
 
 Open items
 ----------

@@ -34,3 +34,13 @@ top_stepping_b_third_layout,7_eco,29.6,0.0,6.3,,0,1157
 slice_stepping_b_third_layout,signoff,47.1,0.0,4.7,,,4363
 top_stepping_b_third_layout,signoff,79.0,0.0,6.2,,,1161
 top_third_layout,signoff,79.0,0.0,11.2,,,1161
+top_fourth_layout,3_place,85.7,0.0,-5.1,,,1106
+top_fourth_layout,4_cts,10.5,0.0,9.7,,,1120
+top_fourth_layout,5_groute,48.6,0.0,10.3,0,,1137
+top_fourth_layout,6_route,23.0,0.0,10.3,0,0,1137
+slice_stepping_b_fourth_layout,7_eco,36.9,0.0,5.2,,0,4363
+top_stepping_b_fourth_layout,7_eco,23.0,0.0,5.3,,0,1141
+slice_third_layout,signoff,47.1,0.0,9.7,,0,4362
+top_fourth_layout,signoff,71.3,0.0,10.4,,0,1141
+slice_stepping_b_fourth_layout,signoff,47.1,0.0,4.7,,0,4363
+top_stepping_b_fourth_layout,signoff,71.3,0.0,5.4,,0,1141

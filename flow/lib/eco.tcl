@@ -207,6 +207,99 @@ proc restore_shifted_cells {start changes} {
   puts "eco: $restored cells shifted by the repair and not changed put back"
 }
 
+# Where each new or resized cell should stand: a resized cell where the
+# routed database had it, since the repair's own legalization carries it off,
+# and a new cell where the repair put it.
+proc edit_places {start changes} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach name [dict get $changes added] {
+    dict set places $name [[$block findInst $name] getLocation]
+  }
+  foreach name [dict get $changes resized] {
+    lassign [dict get $start $name] master x y
+    dict set places $name [list $x $y]
+  }
+  return $places
+}
+
+proc put_cells {places} {
+  set block [ord::get_db_block]
+  dict for {name place} $places {
+    [$block findInst $name] setLocation {*}$place
+  }
+}
+
+# how far legalization took each of these cells, in microns
+proc displacements {places} {
+  set block [ord::get_db_block]
+  set moves {}
+  dict for {name place} $places {
+    lassign $place x y
+    lassign [[$block findInst $name] getLocation] nx ny
+    dict set moves $name [microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+  }
+  return $moves
+}
+
+# Where a grown cell finds no free sites beside it, the legalizer carries it
+# off to the nearest gap, which in a crowded row of port buffers lay up to
+# 6.7 um away. Such a cell goes back, and the unchanged cells within a small window
+# around it are freed, so that a few neighbours give a site or two instead.
+proc legalize_near {start changes near_um window_um} {
+  set block [ord::get_db_block]
+  set places [edit_places $start $changes]
+  put_cells $places
+  set locked [lock_cells [unchanged_cells $start $changes]]
+  detailed_placement
+  release_cells $locked
+
+  set far {}
+  dict for {name move} [displacements $places] {
+    if {$move > $near_um} {
+      lappend far $name
+    }
+  }
+  puts "eco: [llength $far] new or resized cells legalized over $near_um um away"
+  if {$far eq {}} {
+    return
+  }
+
+  # a second legalization from the same places, with the windows freed
+  put_cells $places
+  set window [dbu $window_um]
+  set freed {}
+  foreach name $far {
+    lassign [dict get $places $name] x y
+    set inst [$block findInst $name]
+    set w [[$inst getMaster] getWidth]
+    set h [[$inst getMaster] getHeight]
+    foreach near [$block getInsts] {
+      if {![is_standard_cell $near]} {
+        continue
+      }
+      lassign [$near getLocation] nx ny
+      if {$nx > $x - $window && $nx < $x + $w + $window && $ny > $y - $window && $ny < $y + $h + $window} {
+        dict set freed [$near getName] 1
+      }
+    }
+  }
+  set keep {}
+  foreach name [unchanged_cells $start $changes] {
+    if {![dict exists $freed $name]} {
+      lappend keep $name
+    }
+  }
+  set locked [lock_cells $keep]
+  detailed_placement
+  release_cells $locked
+  set worst 0.0
+  dict for {name move} [displacements $places] {
+    set worst [expr {max($worst, $move)}]
+  }
+  puts "eco: [dict size $freed] cells freed around them; farthest new or resized cell now [format %.2f $worst] um"
+}
+
 proc release_cells {names} {
   set block [ord::get_db_block]
   foreach name $names {

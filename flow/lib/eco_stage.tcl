@@ -35,13 +35,12 @@ set_case_analysis 0 [get_ports test_mode]
 # fail for it
 repair_timing -hold -hold_margin 5 -hold_missed_only -skip_cell_moves
 
-# only new and resized cells are legalized
+# only new and resized cells are legalized, and neighbours within 1 um of one
+# that would otherwise land over 1 um away
 set changes [cell_changes $start_cells [cell_state]]
 restore_shifted_cells $start_cells $changes
 set changes [cell_changes $start_cells [cell_state]]
-set locked [lock_cells [unchanged_cells $start_cells $changes]]
-detailed_placement
-release_cells $locked
+legalize_near $start_cells $changes 1.0 1.0
 check_placement -verbose
 
 set changes [cell_changes $start_cells [cell_state]]

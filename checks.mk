@@ -182,10 +182,13 @@ signoff:
 	echo "failed:"; grep -E "^make.*\*\*\*|: FAIL$$" $(CHECK_DIR)/signoff.log || echo "nothing"; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-levels: $(SIGNOFF_GDS)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(CHECK_DIR)/signoff_$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$config > $(CHECK_DIR)/signoff_$$config.log 2>&1 || status=1; \
 	  tail -1 $(CHECK_DIR)/signoff_$$config.log; \
 	done; \
 	exit $$status

@@ -90,5 +90,6 @@ stepping A and then of stepping B, and then every check above, flat timing
 for each stepping. It goes on past failures and lists them at the end. The
 stepping B configurations and layouts join the run through
 ``ECO_SIGNOFF_CONFIGS`` and ``ECO_SIGNOFF_GDS``, which the ECO's make include
-sets. The design is signed off when all four configurations give SIGNOFF
-PASS and every check passes.
+sets. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
+configuration's figures to runs/signoff.csv. The design is signed off when
+all four configurations give SIGNOFF PASS and every check passes.

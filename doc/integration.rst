@@ -451,13 +451,13 @@ by the change report that each ECO run writes:
      - 37,128
      - 9,286
    * - added, resized, moved
-     - 19, 68, 13 of the resized (0.27%)
+     - 19, 68, 83 (0.46%)
      - none
    * - hold buffers, share of cell area, before and after
      - 1.98%, 1.98%
      - 1.34%, 1.34%
    * - worst data transition, before and after
-     - 106.4 ps, 87.0 ps
+     - 106.4 ps, 88.4 ps
      - 81.6 ps, 81.6 ps
    * - pins over 90 ps, before and after
      - 93, 0
@@ -469,7 +469,12 @@ by the change report that each ECO run writes:
      - +5.2 ps, +5.2 ps
      - +5.3 ps, +5.3 ps
 
-The figures are the router's own after extraction. The ECO stays within the
+The figures are the router's own after extraction. Each resized cell is
+legalized from the place that the routed database gave it; where it would
+land over 1 um away, the unchanged cells within 1 um of it are freed to give
+way. Every new or resized cell then stands within 0.97 um of its place, and
+every moved cell within 2.43 um of its routed place; 15 of the moved cells
+are resized ones and 68 are neighbours. The ECO stays within the
 4% of changed cells, and both steppings within the 8% of hold-buffer area,
 that the specification allows. The top needed no change, so its stepping B
 layout is its stepping A layout around the slices' stepping B layouts.

@@ -44,3 +44,8 @@ slice_third_layout,signoff,47.1,0.0,9.7,,0,4362
 top_fourth_layout,signoff,71.3,0.0,10.4,,0,1141
 slice_stepping_b_fourth_layout,signoff,47.1,0.0,4.7,,0,4363
 top_stepping_b_fourth_layout,signoff,71.3,0.0,5.4,,0,1141
+slice_stepping_b_near_legalization,7_eco,36.9,0.0,5.2,,0,4363
+slice_third_layout,signoff,47.1,0.0,9.7,,0,4362
+top_fourth_layout,signoff,71.3,0.0,10.4,,0,1141
+slice_stepping_b_near_legalization,signoff,47.1,0.0,4.7,,0,4363
+top_stepping_b_fourth_layout,signoff,71.3,0.0,5.4,,0,1141

@@ -22,38 +22,38 @@ cervia_slice_b,excepted_endpoints,0
 cervia_slice_b,exceptions,2
 cervia_slice_b,hold_slack_ns,0.004705
 cervia_slice_b,period_ns,1
-cervia_slice_b,power_mw,43.937
+cervia_slice_b,power_mw,43.9367
 cervia_slice_b,setup_slack_ns,0.047079
 cervia_slice_b,synth_cells,26274
 cervia_slice_b,timed_endpoints,21588
-cervia_slice_b,wire_length_um,199675
+cervia_slice_b,wire_length_um,199645
 cervia_top,bench_beats_per_kcycle,1000
 cervia_top,bench_cycles,69242
-cervia_top,cell_area_um2,1161.06
+cervia_top,cell_area_um2,1141.12
 cervia_top,core_area_um2,86388.2
 cervia_top,die_area_um2,89846.4
 cervia_top,excepted_endpoints,560
 cervia_top,exceptions,18
-cervia_top,hold_slack_ns,0.011239
+cervia_top,hold_slack_ns,0.010397
 cervia_top,max_delays_ns,1
 cervia_top,period_ns,1
-cervia_top,power_mw,193.182
-cervia_top,setup_slack_ns,0.078977
+cervia_top,power_mw,193.113
+cervia_top,setup_slack_ns,0.071299
 cervia_top,synth_cells,4408
 cervia_top,timed_endpoints,8158
-cervia_top,wire_length_um,136025
+cervia_top,wire_length_um,135652
 cervia_top_b,bench_beats_per_kcycle,1000
 cervia_top_b,bench_cycles,69242
-cervia_top_b,cell_area_um2,1161.06
+cervia_top_b,cell_area_um2,1141.12
 cervia_top_b,core_area_um2,86388.2
 cervia_top_b,die_area_um2,89846.4
 cervia_top_b,excepted_endpoints,560
 cervia_top_b,exceptions,18
-cervia_top_b,hold_slack_ns,0.006239
+cervia_top_b,hold_slack_ns,0.005397
 cervia_top_b,max_delays_ns,1
 cervia_top_b,period_ns,1
-cervia_top_b,power_mw,193.183
-cervia_top_b,setup_slack_ns,0.07898
+cervia_top_b,power_mw,193.113
+cervia_top_b,setup_slack_ns,0.071299
 cervia_top_b,synth_cells,4408
 cervia_top_b,timed_endpoints,8158
-cervia_top_b,wire_length_um,136025
+cervia_top_b,wire_length_um,135652

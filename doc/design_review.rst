@@ -1,12 +1,11 @@
 Cervia-RA design review
 =======================
 
-The plan (Cervia-RA plan) was reviewed by reading, by reviewers who had no
-part in it and were given only the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets, and reported only faults
-that they could show. The plan was fixed after each review. Rows DR-1 to DR-9
-come from the first review, and rows R2-1 to R2-6 from a second review of the
-fixed plan.
+The plan (Cervia-RA plan) was reviewed twice by reading it against the
+requirements, and each finding came with a concrete failing case. Nothing was
+run in either review. The plan was fixed after each review. Rows DR-1 to DR-9
+come from the first review, and rows R2-1 to R2-6 from the second, which read
+the fixed plan.
 
 .. list-table::
    :header-rows: 1

@@ -457,10 +457,11 @@ Busy flag and refusals
 The busy flag (``STATUS[0]``) is set while a sweep or a band clear runs or
 ``HOLD`` is set. The pipeline is idle when no beat sampled with capture
 enabled is between the capture register and the memory writes and the
-pending-increment queues are empty. Sweeps, band clears and host accesses do
-not make it busy. An access that is refused ends with ``cfg_err`` and changes
-nothing, so a ``CMD`` write with bit 2 and a refused bit 0 or 1 clears no
-counter.
+pending-increment queues are empty. A beat leaves the pipeline in the cycle
+after the last state, tally or row write that it causes, whichever memory
+finishes last. Sweeps, band clears and host accesses do not make it busy. An
+access that is refused ends with ``cfg_err`` and changes nothing, so a ``CMD``
+write with bit 2 and a refused bit 0 or 1 clears no counter.
 
 .. list-table::
    :header-rows: 1

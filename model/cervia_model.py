@@ -168,6 +168,7 @@ class Slice:
         return self.sweeping or self.clearing or bool(self.hold)
 
     def status(self):
+        # bit 4 is that of a drained pipeline, one past its last state, tally or row write
         value = int(self.busy())
         value |= int(self.sweeping) << 1
         value |= int(self.clearing) << 2

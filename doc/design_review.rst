@@ -61,7 +61,9 @@ fixed plan.
        end with ERROR.
      - ``+test=collisions``: capture enable during a sweep, a sweep and
        table accesses during a solver pass, each refused with memory
-       unchanged.
+       unchanged. ``STATUS[4]`` read at each cycle around the last row
+       write agrees whether the tally memory finishes with the row memory
+       or before it.
    * - DR-5
      - Map and region registers behind clock gates enabled only by the write
        strobe got no clock during ``rst_n``, so they never reset, and gate

@@ -988,7 +988,44 @@ def collisions():
         c.wait_slices([k])
         for word in tally[-3:] + rows[-3:] + state[:3]:
             c.srd(k, word)
+
+    # the idle flag waits for the last row write even when the tally
+    # memory is done first
+    c.enable([0])
+    idle_flag(c, region)
+    c.disable([0])
+    c.drain()
+    c.check_counters(0)
     return c
+
+
+def idle_flag(c, region, offsets=12, lead=3):
+    """Three events in three rows and banks on successive cycles, then STATUS read at a swept offset.
+
+    The test beats share one tally word where the reference beats have three, so their tally writes end
+    earlier while the row writes are the same, and STATUS[4] must agree at every offset.
+    """
+    s = c.model.slices[0]
+    status = slice_addr(0, STATUS)
+    for offset in range(offsets):
+        for pattern, groups in enumerate(((0, 4, 32), (0, 0, 0))):
+            items, burst, single = directed(region, 0)
+            first_row = 4 * (2 * offset + pattern)
+            for n in range(3):
+                single(offset + n, first_row + n, groups[n], 0, two_lanes(0))
+            before = len(s.events)
+            c.wait_hclk(1)
+            c.beats(items)
+            events = s.events[before:]
+            assert [e.row for e in events] == [first_row + n for n in range(3)]
+            assert len(set(e.group >> 2 for e in events)) == (3 if pattern == 0 else 1)
+            c.wait_hclk(lead)
+            # the ends are absolute, so the window is known to hold the change
+            if offset in (0, offsets - 1):
+                c.emit("rd", status, 0x10 if offset == 0 else 0, 0x10, OKAY)
+            else:
+                c.emit("rdsame" if pattern else "rdkeep", status, 0, 0x10)
+            c.poll(status, 0x10, 0x10)
 
 
 def maps():

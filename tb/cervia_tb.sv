@@ -557,6 +557,7 @@ module cervia_tb;
   longint      tally_sum [4] = '{default: 0};
   longint      row_sum [4] = '{default: 0};
   int          slot_resp [8] = '{default: OKAY};
+  logic [31:0] kept [8];
 
   function automatic logic [31:0] slice_word(int k, int word);
     return 32'h0001_0000 * (k + 1) + 4 * word;
@@ -935,6 +936,13 @@ module cervia_tb;
           fail($sformatf("read %h: %h, the accepted write gave %h", arg[0], data, arg[2]));
         if (slot_resp[arg[1]] == ERROR && (data & arg[4]) != arg[3])
           fail($sformatf("read %h: %h, the refused write should have left %h", arg[0], data, arg[3]));
+      end
+      "rdkeep": read_checked(arg[0], kept[arg[1]]);
+      "rdsame": begin
+        read_checked(arg[0], data);
+        if ((data & arg[2]) != (kept[arg[1]] & arg[2]))
+          fail($sformatf("read %h: %h, the reference traffic gave %h under mask %h", arg[0], data,
+                         kept[arg[1]], arg[2]));
       end
       "poll": begin
         done = 0;

@@ -671,7 +671,8 @@ the capture budget no path. Clock, scan and test inputs are not registered.
    * - ``pf_valid``, ``pf_fail``
      - out
      - 1, 1
-     - the beat's valid and failing, from the slice's third register stage
+     - the beat's valid, and valid and failing, from the slice's third
+       register stage
    * - ``rec_valid``, ``rec_data``
      - out
      - 1, 64
@@ -701,7 +702,7 @@ Configuration port: the master raises ``cfg_req`` for one cycle with the
 other request signals valid in that cycle, and raises no new request before
 ``cfg_ack``. The slice answers each request with exactly one ``cfg_ack``
 pulse, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle, after at least
-three cycles.
+three cycles. In every other cycle ``cfg_err`` and ``cfg_rdata`` are 0.
 
 Record credits: a credit seen at the slice's input register at edge ``t``
 takes the head of the record queue, if there is one, and the slice's output

@@ -457,10 +457,11 @@ Busy flag and refusals
 The busy flag (``STATUS[0]``) is set while a sweep or a band clear runs or
 ``HOLD`` is set. The pipeline is idle when no beat sampled with capture
 enabled is between the capture register and the memory writes and the
-pending-increment queues are empty. Sweeps, band clears and host accesses do
-not make it busy. An access that is refused ends with ``cfg_err`` and changes
-nothing, so a ``CMD`` write with bit 2 and a refused bit 0 or 1 clears no
-counter.
+pending-increment queues are empty. A beat leaves the pipeline in the cycle
+after the last state, tally or row write that it causes, whichever memory
+finishes last. Sweeps, band clears and host accesses do not make it busy. An
+access that is refused ends with ``cfg_err`` and changes nothing, so a ``CMD``
+write with bit 2 and a refused bit 0 or 1 clears no counter.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +671,8 @@ the capture budget no path. Clock, scan and test inputs are not registered.
    * - ``pf_valid``, ``pf_fail``
      - out
      - 1, 1
-     - the beat's valid and failing, from the slice's third register stage
+     - the beat's valid, and valid and failing, from the slice's third
+       register stage
    * - ``rec_valid``, ``rec_data``
      - out
      - 1, 64
@@ -700,7 +702,7 @@ Configuration port: the master raises ``cfg_req`` for one cycle with the
 other request signals valid in that cycle, and raises no new request before
 ``cfg_ack``. The slice answers each request with exactly one ``cfg_ack``
 pulse, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle, after at least
-three cycles.
+three cycles. In every other cycle ``cfg_err`` and ``cfg_rdata`` are 0.
 
 Record credits: a credit seen at the slice's input register at edge ``t``
 takes the head of the record queue, if there is one, and the slice's output

@@ -104,6 +104,12 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+# the slice's own bench, for its ports, which the top registers and masks
+[[extra_bench]]
+top = "cervia_slice_tb"
+files = ["tb/cervia_slice_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -5,7 +5,8 @@ The plan (Cervia-RA plan) was reviewed twice by reading it against the
 requirements, and each finding came with a concrete failing case. Nothing was
 run in either review. The plan was fixed after each review. Rows DR-1 to DR-9
 come from the first review, and rows R2-1 to R2-6 from the second, which read
-the fixed plan.
+the fixed plan. Row M-1 comes from the sign-off's mutant check of the frozen
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,15 @@ the fixed plan.
        row, kept as a minimum in every update.
      - ``+test=coalesce``: events on one row in either group order, the
        lowest group kept.
+   * - M-1
+     - With ``pf_fail`` taken from the beat-fail register alone, the slice
+       raised ``pf_fail`` in idle cycles after a failing beat. With the read
+       data enabled in every cycle, ``cfg_rdata`` held the last register read
+       outside ``cfg_ack``. The top samples ``pf_fail`` with ``pf_valid`` and
+       ``cfg_rdata`` with ``cfg_ack``, so its testbench saw neither.
+     - low
+     - None in the RTL, which meets the interface. The slice is handed over
+       as a block of its own and has a testbench of its own.
+     - Slice testbench (``cervia_slice_tb``, one run): failing data in idle
+       capture cycles, ``pf_fail`` against ``pf_valid`` and ``cfg_err`` and
+       ``cfg_rdata`` against ``cfg_ack`` in every cycle.

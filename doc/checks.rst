@@ -93,3 +93,76 @@ stepping B configurations and layouts join the run through
 sets. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
 configuration's figures to runs/signoff.csv. The design is signed off when
 all four configurations give SIGNOFF PASS and every check passes.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check leaves the mutants below alive. Each changes no
+port in any state that the design reaches under its interface rules, by the
+reasoning given. The proofs and probes in the table were run once on the RTL
+of commit 848f7ea with the top-level testbench's ten runs, as scratch work
+that make does not repeat. None of these mutants has a test, because no
+legal input sequence tells it apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - mutant
+     - why no port can differ
+     - evidence
+   * - ``coalesce``: lost reset of entry 2's ``word``, ``column`` and
+       ``update`` (slice)
+     - They are read only while ``entry_valid[2]`` is set. That flag is
+       reset, and the allocation that sets it loads all three registers on
+       the same edge, so their reset value is never seen.
+     - reasoning
+   * - ``tally``: ``arrival_valid[0]`` stuck at 1 in the slot match (slice)
+     - With no arrival, both masks and the arrival count are 0, so a false
+       match adds 0 to a slot. The unmatched flag keeps the true valid, and
+       a second arrival needs a first.
+     - reasoning
+   * - ``bank_pipe`` 2: ``host_store`` inverted for ``write_address``
+       (slice)
+     - The address follows ``host_addr`` while quiet and holds during the
+       store, which gets the right address. A merge or sweep write in the
+       cycle before a request would differ, but a merge there means the
+       pipeline was busy and the access is refused, and a sweep there needs
+       a second request before ``cfg_ack``, which the port forbids.
+     - reasoning
+   * - ``rowcount``: ``~host_write`` stuck at 1 in ``host_read`` (slice)
+     - A row-memory write also starts a host read, which meets the write on
+       the memory port and leaves its pins unchanged. Its extra
+       ``host_ack`` comes when ``host_wait`` is clear, so ``cfg_ack`` and
+       ``cfg_rdata`` do not change unless a request is raised before
+       ``cfg_ack``.
+     - reasoning
+   * - ``sweep`` of slice 1: ``clear_address[7]`` stuck at 0 while neither
+       a sweep nor a band clear runs (top)
+     - The address is 0 whenever both are idle, because each pass starts
+       from 0 and ends by wrapping 0xFF to 0.
+     - unbounded equivalence proof of the mutated and the original
+       ``sweep`` on all outputs, reset in the first cycle
+   * - ``rowcount`` of slice 2: ``idle`` low during a host read of the row
+       memory (top)
+     - The dip reaches ``STATUS[4]`` and the refusal checks of the decode
+       stage two cycles after the read's own decode, before its
+       ``cfg_ack``, and no request can be in decode then.
+     - probe in all ten runs: 180 to 1,200 dips a run, the nearest request
+       11 cycles away
+   * - ``cfg_bridge``: ``abandon`` in every state during a ``clk`` reset
+       (top)
+     - It changes ``done`` and ``error`` only while the bridge is idle or
+       returning. The AHB slave reads them only in its wait state, which it
+       enters with the bridge in its request state or refused. A
+       ``hresetn`` pulse that misses every ``hclk`` edge could break this,
+       and the integration notes (Resets) forbid it.
+     - probe: ``done`` differs on 10 to 100 cycles a run, never in the
+       slave's wait state
+   * - ``tally`` of slice 2: data stage left out of ``idle`` (top)
+     - Every tally update comes with a row update of the same event, and
+       both units issue on the same rule, so while the tally's data stage
+       holds an update the row counter or the tally's write stage is busy.
+     - probe: 0 cycles with a changed ``pipeline_idle`` in all ten runs;
+       bounded proof to 21 cycles from reset, the unbounded proof did not
+       finish in 20 minutes

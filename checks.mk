@@ -119,6 +119,26 @@ check-frozen-top-b: $(ECO_BUILD)/cervia_top/7_eco.odb
 	$(call run_check,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
 	  --final $(ECO_BUILD)/cervia_top/7_eco.def,^unchanged|^FAIL)
 
+# surviving mutants of the sign-off's draw, proved equal to the rtl at the
+# ports of their units; each harness must also refuse a mutant that was caught
+SURVIVORS := sweep_clear_address coalesce_entry_reset tally_arrival_valid tally_idle_data \
+  bank_pipe_host_store rowcount_host_read rowcount_idle_read cfg_bridge_abandon
+
+define survivor_targets
+check-survivor-$(1):
+	$$(call run_check,$$@,checks/survivor_proof.sh $(1) tests/cases/survivors/$(1).patch $(CHECK_DIR)/survivors/$(1),^proved|^FAIL)
+
+bad-survivor-$(1):
+	$$(call run_bad_case,$$@,checks/survivor_proof.sh $(1) tests/cases/survivors/$(1)_caught.patch \
+	  $(CHECK_DIR)/survivors/$(1)_caught,^FAIL $(1): counterexample)
+
+.PHONY: check-survivor-$(1) bad-survivor-$(1)
+endef
+$(foreach case,$(SURVIVORS),$(eval $(call survivor_targets,$(case))))
+
+check-survivors: $(addprefix check-survivor-,$(SURVIVORS))
+bad-survivors: $(addprefix bad-survivor-,$(SURVIVORS))
+
 # each check fails on its bad input from tests/cases
 BAD_DIR := $(CHECK_DIR)/bad
 
@@ -163,7 +183,7 @@ bad-frozen-top-b: bad-ahb_pin_astray
 	  --final $(BAD_DIR)/ahb_pin_astray.def,^FAIL the layouts differ)
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b slice-check-bad
+  bad-frozen-top-b bad-survivors slice-check-bad
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks; every failure is listed at the end.
@@ -171,7 +191,7 @@ check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap b
 SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS)
 SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
-  check-frozen-top-b check-bad-inputs
+  check-frozen-top-b check-survivors check-bad-inputs
 
 signoff:
 	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
@@ -197,5 +217,5 @@ signoff-levels: $(SIGNOFF_GDS)
   check-latency-rtl check-latency-netlist check-latency check-scan-slice check-scan-top check-scan check-flat-timing \
   check-flat-timing-b \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
-  bad-hold_padding bad-ahb_pin_astray check-frozen-top-b bad-frozen-top-b check-bad-inputs signoff \
+  bad-hold_padding bad-ahb_pin_astray check-frozen-top-b bad-frozen-top-b check-survivors bad-survivors check-bad-inputs signoff \
   signoff-levels

@@ -44,6 +44,10 @@ in tests/cases on which it must fail.
        sign-off's frozen check, which refuses a final layout equal to its
        start (signoff/pending), and fails on any difference
      - the routed DEF of stepping A and the ECO's DEF of stepping B, top
+   * - ``check-survivors``
+     - the mutants that survive the sign-off's draw change no output of
+       their units under the port rules (Surviving mutants)
+     - the RTL, one unit or group of units a mutant
    * - ``check-bad-inputs``
      - each check above fails on its bad input, for the expected reason
      - tests/cases
@@ -97,72 +101,118 @@ all four configurations give SIGNOFF PASS and every check passes.
 Surviving mutants
 -----------------
 
-The sign-off's mutant check leaves the mutants below alive. Each changes no
-port in any state that the design reaches under its interface rules, by the
-reasoning given. The proofs and probes in the table were run once on the RTL
-of commit 848f7ea with the top-level testbench's ten runs, as scratch work
-that make does not repeat. None of these mutants has a test, because no
-legal input sequence tells it apart.
+The sign-off's mutant check leaves the eight mutants below alive. Each is
+proved to change no output of its unit, or group of units, in any state that
+the design reaches under the rules of its ports, so no test can tell it
+apart. ``check-survivors`` repeats the proofs, and ``bad-survivors`` gives
+each harness a mutant of the same unit that the testbench catches, which
+must end in a counterexample.
+
+For each case, tests/cases/survivors holds the mutation as a patch of the
+RTL, and checks/survivors holds a harness and a proof script.
+checks/survivor_proof.sh applies the patch to a copy of rtl/, renames the
+mutated modules and runs the proof. The harness places the original and the
+mutated units side by side on the same inputs and asserts in every cycle
+that every output agrees. Units that feed the group are single copies driven
+by the original, and everything else in the slice or top is a free input,
+which can only add behaviour. Both copies start from one state, arbitrary
+or all zero, with reset in the first cycle, except registers that the
+mutation leaves without reset, which start free. The port rules and a model
+of the kit's clock gate are shared by the harnesses in
+checks/survivors/slice_rules.sv. Memory read data is a free input shared by both
+copies, which is sound because every output toward the memories is
+compared. Clock gates are modelled as enabled flops, which is exact for
+their synchronous enables. Only a proof that ends in PASS passes; an
+undecided proof or a time-out fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 22 34 26 18
 
-   * - mutant
-     - why no port can differ
-     - evidence
+   * - mutant and case
+     - why no output can differ
+     - harness and assumptions
+     - proof
    * - ``coalesce``: lost reset of entry 2's ``word``, ``column`` and
-       ``update`` (slice)
+       ``update`` (slice); ``coalesce_entry_reset``
      - They are read only while ``entry_valid[2]`` is set. That flag is
-       reset, and the allocation that sets it loads all three registers on
-       the same edge, so their reset value is never seen.
-     - reasoning
-   * - ``tally``: ``arrival_valid[0]`` stuck at 1 in the slot match (slice)
-     - With no arrival, both masks and the arrival count are 0, so a false
-       match adds 0 to a slot. The unmatched flag keeps the true valid, and
-       a second arrival needs a first.
-     - reasoning
+       reset, and the allocation that sets it loads all three on the same
+       edge.
+     - ``coalesce`` alone, no assumption; helper assertion that entry 2
+       agrees while valid
+     - ``abc scorr`` and ``pdr``, 25 s
+   * - ``tally``: ``arrival_valid[0]`` stuck at 1 in the slot match
+       (slice); ``tally_arrival_valid``
+     - With no arrival the arrival count is 0 or no slot is open, so a
+       false match adds 0. The unmatched flag keeps the true valid.
+     - ``tally`` alone, no assumption; helper assertions for the zero count
+       and for slot counts that agree while valid
+     - k-induction, depth 2, 5 s
    * - ``bank_pipe`` 2: ``host_store`` inverted for ``write_address``
-       (slice)
+       (slice); ``bank_pipe_host_store``
      - The address follows ``host_addr`` while quiet and holds during the
-       store, which gets the right address. A merge or sweep write in the
-       cycle before a request would differ, but a merge there means the
-       pipeline was busy and the access is refused, and a sweep there needs
-       a second request before ``cfg_ack``, which the port forbids.
-     - reasoning
-   * - ``rowcount``: ``~host_write`` stuck at 1 in ``host_read`` (slice)
+       store. A merge or sweep write just before a request would differ,
+       but then the access is refused or breaks the port's rule.
+     - bank 2 with the real ``slice_regs`` and ``sweep``; ``test_mode`` 0
+       and no new ``cfg_req`` before ``cfg_ack`` (Cervia-RA interface, Top
+       ports and Slice ports)
+     - ``abc pdr``, 7 s
+   * - ``rowcount``: ``~host_write`` stuck at 1 in ``host_read`` (slice);
+       ``rowcount_host_read``
      - A row-memory write also starts a host read, which meets the write on
-       the memory port and leaves its pins unchanged. Its extra
-       ``host_ack`` comes when ``host_wait`` is clear, so ``cfg_ack`` and
-       ``cfg_rdata`` do not change unless a request is raised before
+       the memory port. Its extra ``host_ack`` comes while ``host_wait`` is
+       clear, so the port sees nothing unless a request is raised before
        ``cfg_ack``.
-     - reasoning
+     - ``slice_regs`` and ``rowcount`` doubled, the real ``sweep`` and four
+       bank pipes; the two port rules above. The memory's address and write
+       pins are compared only while it is enabled, and its write data only
+       while it writes, as the macro reads them.
+     - k-induction, depth 5, 324 s
    * - ``sweep`` of slice 1: ``clear_address[7]`` stuck at 0 while neither
-       a sweep nor a band clear runs (top)
+       a sweep nor a band clear runs (top); ``sweep_clear_address``
      - The address is 0 whenever both are idle, because each pass starts
        from 0 and ends by wrapping 0xFF to 0.
-     - unbounded equivalence proof of the mutated and the original
-       ``sweep`` on all outputs, reset in the first cycle
+     - ``sweep`` alone, no assumption
+     - ``abc pdr``, under 1 s
    * - ``rowcount`` of slice 2: ``idle`` low during a host read of the row
-       memory (top)
-     - The dip reaches ``STATUS[4]`` and the refusal checks of the decode
-       stage two cycles after the read's own decode, before its
-       ``cfg_ack``, and no request can be in decode then.
-     - probe in all ten runs: 180 to 1,200 dips a run, the nearest request
-       11 cycles away
+       memory (top); ``rowcount_idle_read``
+     - The dip reaches ``STATUS[4]`` and the refusal checks two cycles after
+       the read's own decode, before its ``cfg_ack``, and no request can be
+       in decode then.
+     - ``slice_regs`` and ``rowcount`` doubled, the real ``sweep``; the two
+       port rules above; every output compared except ``idle`` itself
+     - k-induction, depth 5, 378 s
    * - ``cfg_bridge``: ``abandon`` in every state during a ``clk`` reset
-       (top)
+       (top); ``cfg_bridge_abandon``
      - It changes ``done`` and ``error`` only while the bridge is idle or
-       returning. The AHB slave reads them only in its wait state, which it
-       enters with the bridge in its request state or refused. A
-       ``hresetn`` pulse that misses every ``hclk`` edge could break this,
-       and the integration notes (Resets) forbid it.
-     - probe: ``done`` differs on 10 to 100 cycles a run, never in the
-       slave's wait state
-   * - ``tally`` of slice 2: data stage left out of ``idle`` (top)
+       returning, and the AHB slave reads them only in its wait state, which
+       it enters with the bridge requesting or refused.
+     - ``ahb_slave`` and ``cfg_bridge`` doubled with their synchronizers,
+       the real ``reset_sync``, ``clk`` and ``hclk`` free and unrelated;
+       ``test_mode`` 0, and ``hresetn`` released on ``hclk`` after at least
+       4 cycles low (Cervia-RA integration notes, Resets)
+     - ``abc pdr`` on both clocks, 104 s
+   * - ``tally`` of slice 2: data stage left out of ``idle`` (top);
+       ``tally_idle_data``
      - Every tally update comes with a row update of the same event, and
        both units issue on the same rule, so while the tally's data stage
        holds an update the row counter or the tally's write stage is busy.
-     - probe: 0 cycles with a changed ``pipeline_idle`` in all ten runs;
-       bounded proof to 21 cycles from reset, the unbounded proof did not
-       finish in 20 minutes
+     - tally doubled, with the real ``slice_regs``, ``sweep``,
+       ``rowcount``, four bank pipes and capture path; the two port rules
+       above. Split in two proofs: the coalescer reads no bank from an
+       accepted memory access or clear until its answer (with the other
+       units' idle cut free), and, assuming that, the slice's pipeline idle
+       and every tally output agree
+     - k-induction (depth 3) that the tally registers agree, then ``abc
+       pdr``, 89 s
+
+Each harness was also run once with a port rule taken out, and then a
+counterexample appeared (``bank_pipe_host_store``, ``rowcount_host_read``,
+``rowcount_idle_read``, ``cfg_bridge_abandon`` with ``hresetn`` free), so
+the rules are what the proofs rest on. Those runs are not repeated by make.
+The times are from one ``make -j8 check-survivors bad-survivors`` on the
+files of the commit that added the proofs, one core a proof. The whole set
+takes about 7 minutes that way, so it runs in ``make signoff`` and not in
+every landing. Removing the queue term from the tally's ``idle`` also passes
+the ``tally_idle_data`` harness. No mutant of the draw makes that change, and
+it is not a case.

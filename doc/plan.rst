@@ -29,18 +29,26 @@ AHB-Lite on ``hclk``, through a bridge into the ``clk`` domain.
    :header-rows: 1
 
    * - level
-     - cells (first estimate)
+     - cells, first estimate
+     - cells, planned from the first synthesis
      - SRAMs
    * - ``cervia_slice``, each of four
+     - 26,000
      - 26,000
      - 4 fakeram_256x64 state banks, 1 fakeram_256x64 tally memory,
        1 fakeram7_128x64 row memory
    * - ``cervia_top``, without the slices
      - 16,000
+     - 4,700
      - 1 fakeregfile_128x64 record FIFO, 1 fakeram7_256x32 repair table
    * - whole block
      - 120,000
+     - 108,700
      - 26
+
+The first estimate of the top was not reached: its function needs about
+4,700 cells, which is its planned size from the first synthesis on (Outline
+from the first synthesis).
 
 The slice is a hardened partition, placed four times unmirrored, so that the
 capture pins of all channels keep the same ball order.
@@ -907,3 +915,31 @@ The hand-off notes of each level give the cells added and moved, the
 hold-buffer share and the worst transition before and after the ECO. The
 hold-buffer room left at stepping A, and the 4% of free area kept in each
 region, are what the ECO spends.
+
+Sign-off
+--------
+
+Each level has a sign-off configuration for each stepping, and each includes
+the level's limits as they were fixed at RTL freeze. The outline joins them as
+bounds on the die area. The slice's die must lie between 14,800 and
+15,700 um2, which is the frozen netlist and the macros at 52% of the core and
+about 1.5:1, and the top's may be at most 90,500 um2, which is four slice dies
+with their channels, the west zone and the north strip at about 5:1. The
+layouts of Outline from the first synthesis give 15,631.6 and 89,846.4 um2.
+
+The cells limit of each level is twice its planned size, 52,000 for the slice
+and 9,400 for the top. The sign-off reads the limit as the planned size and
+allows 1.5 times it, which is 78,000 and 14,100 synthesized cells. The
+synthesized netlists hold 26,274 and 4,408 cells, under either reading.
+
+The locked input budget of ``hresetn``, 1.8 ns like the other AHB-Lite
+inputs, applies in mode func. The project's configuration adds the same
+budget in mode shift, as it does for the other functional ports.
+
+Stepping B's configurations include the same limit files as stepping A's.
+The locked clock entries and the data transition limit bind first, and an
+entry of the project's can tighten neither, so the sign-off holds stepping B
+to 5 ps of hold uncertainty and 120 ps of data transition. Stepping B's
+10 ps and 90 ps stand in its constraints, to which the ECO repairs and the
+timer times the layouts. The limits thus misstate stepping B's requirements,
+which signoff/pending records with the figures that the layouts reach.

@@ -37,3 +37,10 @@ macro_mw.fakeram7_128x64 = 3.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: the frozen netlist and macros at 52% of the
+# core, about 1.5:1, no wider than the macro tier needs
+[[goal]]
+figure = "die_area_um2"
+min = 14800
+max = 15700

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned about 16,000 cells of its own; the ceiling is twice that
-cells = 32000
+# planned about 4,700 cells of its own, as the first synthesis gave them
+# (the specification's 16,000 was an estimate); the ceiling is twice that
+cells = 9400
 
 [timing]
 max_slew_ns = 0.12
@@ -68,6 +69,13 @@ output_ns = [0.0, 1.8]
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4.0
 
+# AHB-Lite reset, released synchronously to hclk
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+driver = "BUFx4f_ASAP7_75t_R"
+
 # the 2% static drop budget is shared: 1.0% top, 1.0% slice
 [limits]
 ir_drop_pct = 1.0
@@ -84,3 +92,9 @@ macro_mw.fakeram7_256x32 = 3.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: four slice dies in a row with their channels,
+# the west memory zone and the north strip, at about 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 90500

@@ -102,10 +102,10 @@ driver = "BUFx4f_ASAP7_75t_R"
 name = "rst_n"
 driver = "BUFx4f_ASAP7_75t_R"
 
-# hresetn is released synchronously to hclk, as an ahb-lite input
+# hresetn keeps the ahb-lite input budget against shift mode's 10 ns clocks
 [[timing.port]]
 name = "hresetn"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 1.8]
 driver = "BUFx4f_ASAP7_75t_R"
 

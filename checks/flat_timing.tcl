@@ -66,6 +66,68 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
   }
 }
 
+# the worst path of each kind, split between the levels: each pin's delay
+# counts to the level that holds the pin
+proc level_of {pin} {
+  if {[regexp {^(u_slice\d)/} $pin -> instance]} {
+    return slice
+  }
+  return top
+}
+
+proc path_shares {kind} {
+  with_output_to_variable text {
+    report_checks -path_delay [dict get {setup max hold min} $kind] -group_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -digits 1
+  }
+  set start ""
+  set end ""
+  set section launch
+  set slack ""
+  set shares [dict create]
+  foreach part {launch data capture} {
+    foreach level {top slice} {
+      dict set shares $part $level 0.0
+    }
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      continue
+    }
+    if {[regexp {^Endpoint: (\S+)} $line -> end]} {
+      continue
+    }
+    if {[regexp {data arrival time} $line]} {
+      set section capture
+      continue
+    }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack]} {
+      break
+    }
+    if {![regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+[\^v]\s+(\S+)} $line -> delay pin]} {
+      continue
+    }
+    # the launch clock ends at the start register's clock pin
+    set part $section
+    if {$section eq "launch" && $pin eq $start} {
+      set section data
+      set part data
+    } elseif {$section eq "launch" && [string first "$start/" $pin] == 0} {
+      set section data
+    }
+    set level [level_of $pin]
+    dict set shares $part $level [expr {[dict get $shares $part $level] + $delay}]
+  }
+  if {$start eq "" || $end eq "" || $slack eq "" || $section ne "capture"} {
+    return ""
+  }
+  set words {}
+  foreach part {launch data capture} name {"launch clock" "data" "capture clock"} {
+    lappend words [format "%s top %.1f, slice %.1f" $name [dict get $shares $part top] [dict get $shares $part slice]]
+  }
+  return "from $start to $end, slack $slack ps; [join $words {; }] ps"
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 
@@ -81,6 +143,14 @@ if {$setup < 0} {
 }
 if {$hold < 0} {
   lappend failures "hold slack [format %.1f $hold] ps"
+}
+foreach kind {setup hold} {
+  set shares [path_shares $kind]
+  if {$shares eq ""} {
+    lappend failures "worst $kind path not parsed"
+  } else {
+    puts "flat timing $mode $corner: worst $kind path $shares"
+  }
 }
 puts "flat timing $mode $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 foreach failure $failures {

@@ -74,6 +74,10 @@ from the mean clock arrival over all registers of the flat design. The slices'
 memories have typical views only, so they get the same 10% derate as the
 top's. A loaded net without parasitics fails the run, because a slice that
 ``read_spef -path`` missed would otherwise be timed without wires.
+The worst setup and hold paths of each run are printed with their start and
+end points, split into launch clock, data and capture clock, each with the
+delay in the top and in the slice. A pin's delay counts to the level that
+holds the pin, and a report that cannot be split that way fails the run.
 
 Landing checks
 --------------

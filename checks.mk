@@ -186,7 +186,8 @@ check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap b
   bad-frozen-top-b bad-survivors slice-check-bad
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
-# first, then the project's own checks; every failure is listed at the end.
+# first, then the project's own checks and the hand-off views; every failure
+# is listed at the end.
 # An ECO adds its configurations and layouts by ECO_SIGNOFF_CONFIGS and ECO_SIGNOFF_GDS.
 SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS)
 SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS)
@@ -194,9 +195,10 @@ SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-f
   check-frozen-top-b check-survivors check-bad-inputs
 
 signoff:
-	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
+	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(HANDOFF) \
+	  $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
 	@mkdir -p $(CHECK_DIR)
-	@$(MAKE) --no-print-directory -k signoff-levels $(SIGNOFF_CHECKS) 2>&1 | tee $(CHECK_DIR)/signoff.log; \
+	@$(MAKE) --no-print-directory -k signoff-levels $(SIGNOFF_CHECKS) handoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \
 	status=$${PIPESTATUS[0]}; \
 	echo "sign-off verdicts:"; grep -h "^SIGNOFF " $(CHECK_DIR)/signoff_*.log; \
 	echo "failed:"; grep -E "^make.*\*\*\*|: FAIL$$" $(CHECK_DIR)/signoff.log || echo "nothing"; \

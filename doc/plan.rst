@@ -587,6 +587,26 @@ The top's figure is only valid if it carries the slices' load. The sign-off
 is expected to take a hardened block's power from the block's own run, and the
 first top run must show that the slices' power is in the top's figure.
 
+The slice drops 0.93% against its 1.0% (run record Fifth whole sign-off from a
+clean checkout). That margin rests on three inputs. The load is the
+testbench's sustained workload, 69,242 ns with every pin's activity taken from
+its simulation, glitches left out, at the typical corner and 0.70 V. The kit's
+typical SRAM views give 2.8 mW for each SRAM on that workload, and the
+sign-off adds the specification's 3 mW to it, so each SRAM counts 5.8 mW. The
+worst point is the row memory. It is half as tall as the banks, so its 28 M4
+supply stripes meet the three M5 straps above it in half as many vias, and it
+drops 6.4 mV against 3.3 to 3.6 mV for the banks and 2.3 mV for the worst
+cell.
+
+At the present pitch the slice can take about 7% more current before it
+reaches 1.0%. A layout with the M5 straps at 2.7 um instead of 5.4 um read
+0.60% in the same analysis, with the row memory at 4.2 mV, and routed
+without violations (run record Slice strap pitch). It takes twice the M5 area
+for supply, 8.9% against 4.4%, on the layer that carries the north pins and
+the routes over the macros. The 5.4 um pitch is kept, because its margin is
+already taken against nearly twice the specification's SRAM power. The
+tighter pitch is the first step if a later SRAM view raises the load.
+
 Floorplan
 ---------
 

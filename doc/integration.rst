@@ -183,26 +183,38 @@ Clocks). ``hclk`` has a small tree in the north strip. The two clocks need
 no phase relation, because every path between them passes a synchronizer or
 the bridge's held words. Clock transition at the pins must not exceed 60 ps.
 
-Insertion delay at the top's clock pins, from the clock-tree paths of
-stepping A's timing views, for a sharp edge at the pin:
+Insertion delay from each clock pin to the register clock pins, as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the delivered
+timing views give it for a rising edge at the smallest input transition of
+their tables. The figures come from the views of the run record Fifth whole
+sign-off from a clean checkout. The top's figures include the slices' trees.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - level, clock
+     - stepping
      - slow
      - typical
      - fast
-   * - ``clk``
-     - 420 to 486 ps
-     - 299 to 347 ps
-     - 228 to 270 ps
-   * - ``hclk``
-     - 72 to 80 ps
-     - 51 to 56 ps
-     - 39 to 43 ps
+   * - ``cervia_top``, ``clk``
+     - A and B
+     - 412.7 to 475.6 ps
+     - 295.6 to 342.2 ps
+     - 227.7 to 265.4 ps
+   * - ``cervia_top``, ``hclk``
+     - A and B
+     - 72.6 to 79.5 ps
+     - 51.4 to 56.2 ps
+     - 39.2 to 43.0 ps
+   * - ``cervia_slice``, ``clk``
+     - A and B
+     - 179.3 to 230.5 ps
+     - 128.1 to 166.4 ps
+     - 98.6 to 129.8 ps
 
-Stepping B keeps the clock tree, and its views give the same figures.
+Stepping B keeps the clock tree, and its views give the same figures within
+0.01 ps.
 
 Resets
 ------
@@ -396,12 +408,14 @@ those straps at the supply, within its own budget.
    * - level
      - power, sustained workload at the typical corner
    * - ``cervia_slice``, each
-     - 43.9 mW (estimate), with 3 mW for each of its six SRAMs
+     - 43.9 mW (estimate)
    * - ``cervia_top``
      - 193.1 mW (estimate), its four slices included
 
-The four slices alone thus draw about 176 mW. The figures are those of the
-sign-off record in runs/, and they rest on typical SRAM views.
+The four slices alone thus draw about 176 mW. Each SRAM counts the power of
+its typical view on the workload (2.8 mW for each memory of a slice) with the
+specification's 3 mW added. The figures come from the run record Fifth whole
+sign-off from a clean checkout, and they rest on typical SRAM views.
 
 Routing layers
 --------------
@@ -438,8 +452,10 @@ Stepping B raises the hold uncertainty to 10 ps and lowers the data
 transition limit to 90 ps (Cervia-RA plan, Stepping B ECO). The ECO runs on
 each level's routed stepping A database, the slice first and then the top on
 the slice's stepping B views. Clock tree, flops, macros, pins and power grid
-are frozen. The ECO of the current stepping A layouts changed the following,
-by the change report that each ECO run writes:
+are frozen. Stepping A is the routed database before the ECO and stepping B
+the database after it. The figures below are those of the change report that
+each ECO run writes, in the run record Fifth whole sign-off from a clean
+checkout, and are the router's own after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -447,41 +463,47 @@ by the change report that each ECO run writes:
    * - figure
      - ``cervia_slice``
      - ``cervia_top``
-   * - standard cells
+   * - standard cells at stepping A
      - 37,128
      - 9,286
    * - added, resized, moved
      - 19, 68, 83 (0.46%)
      - none
-   * - hold buffers, share of cell area, before and after
+   * - hold buffers, share of cell area, stepping A and B
      - 1.98%, 1.98%
      - 1.34%, 1.34%
-   * - worst data transition, before and after
+   * - worst data transition, stepping A and B
      - 106.4 ps, 88.4 ps
-     - 81.6 ps, 81.6 ps
-   * - pins over 90 ps, before and after
+     - 81.5 ps, 81.5 ps
+   * - pins over 90 ps, stepping A and B
      - 93, 0
      - 0, 0
-   * - setup WNS at SS, before and after
+   * - setup WNS at SS, stepping A and B
      - +36.8 ps, +36.9 ps
-     - +23.0 ps, +23.0 ps
-   * - hold at FF with 10 ps uncertainty, before and after
+     - +23.1 ps, +23.1 ps
+   * - hold at FF with 10 ps uncertainty, stepping A and B
      - +5.2 ps, +5.2 ps
      - +5.3 ps, +5.3 ps
 
-The figures are the router's own after extraction. Each resized cell is
-legalized from the place that the routed database gave it; where it would
-land over 1 um away, the unchanged cells within 1 um of it are freed to give
-way. Every new or resized cell then stands within 0.97 um of its place, and
-every moved cell within 2.43 um of its routed place; 15 of the moved cells
-are resized ones and 68 are neighbours. The ECO stays within the
-4% of changed cells, and both steppings within the 8% of hold-buffer area,
-that the specification allows. The top needed no change, so its stepping B
-layout is its stepping A layout around the slices' stepping B layouts.
+The sign-off of the same run reads stepping B's worst data transition as
+87.0 ps in the slice and 80.5 ps in the top, and its hold at 10 ps
+uncertainty as +4.7 ps and +5.4 ps. Each resized cell is legalized from the
+place that the routed database gave it; where it would land over 1 um away,
+the unchanged cells within 1 um of it are freed to give way. Every new or
+resized cell then stands within 0.97 um of its place, and every moved cell
+within 2.43 um of its routed place; 15 of the moved cells are resized ones
+and 68 are neighbours. The ECO stays within the 4% of changed cells, and both
+steppings within the 8% of hold-buffer area, that the specification allows.
+The top needed no change, so its stepping B layout is its stepping A layout
+around the slices' stepping B layouts.
 
 Open items
 ----------
 
-The design is not yet signed off. Each check that still misses is listed
-with its figure and cause in signoff/pending. Until the list is empty, the
-views are handed off from the current routed databases as they stand.
+Release 1.0 is signed off at ``cervia_slice`` and ``cervia_top`` of
+stepping A and at ``cervia_slice`` of stepping B. The top of stepping B is
+not, because the sign-off's frozen check cannot judge a layout that equals
+its start, and a check of the project's stands in for it. Stepping B's hold
+uncertainty and transition limit are held by its constraints rather than by
+the locked limits. Both items stand in signoff/pending with their figures,
+and the views of both steppings are handed off as the run built them.

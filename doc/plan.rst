@@ -958,8 +958,9 @@ budget in mode shift, as it does for the other functional ports.
 
 Stepping B's configurations include the same limit files as stepping A's.
 The locked clock entries and the data transition limit bind first, and an
-entry of the project's can tighten neither, so the sign-off holds stepping B
-to 5 ps of hold uncertainty and 120 ps of data transition. Stepping B's
-10 ps and 90 ps stand in its constraints, to which the ECO repairs and the
-timer times the layouts. The limits thus misstate stepping B's requirements,
-which signoff/pending records with the figures that the layouts reach.
+entry of the project's can tighten neither. Stepping B's 10 ps of hold
+uncertainty and 90 ps of data transition therefore stand in its constraints,
+from which the ECO repairs and the sign-off times and checks transitions, but
+the sign-off's check of those constraints holds them only to stepping A's
+5 ps and 120 ps. The limits thus misstate stepping B's requirements, which
+signoff/pending records with the figures that the layouts reach.

@@ -49,3 +49,8 @@ slice_third_layout,signoff,47.1,0.0,9.7,,0,4362
 top_fourth_layout,signoff,71.3,0.0,10.4,,0,1141
 slice_stepping_b_near_legalization,signoff,47.1,0.0,4.7,,0,4363
 top_stepping_b_fourth_layout,signoff,71.3,0.0,5.4,,0,1141
+fifth_whole_signoff_slice,signoff,47.1,0.0,9.7,0,0,4362
+fifth_whole_signoff_top,signoff,71.3,0.0,10.4,0,0,1141
+fifth_whole_signoff_slice_b,signoff,47.1,0.0,4.7,,0,4363
+fifth_whole_signoff_top_b,signoff,71.3,0.0,5.4,,0,1141
+slice_strap_pitch,6_route,109.1,0.0,11.2,0,0,4300

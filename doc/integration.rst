@@ -17,7 +17,8 @@ below into build/handoff/STEPPING/LEVEL, with STEPPING ``a`` or ``b`` and
 LEVEL ``cervia_slice`` or ``cervia_top``. ``make handoff`` (or ``handoff-a``
 and ``handoff-b`` for one stepping) builds only what the views need. Stepping
 A's views are taken from the routed database, and stepping B's from the
-database after its ECO.
+database after its ECO. Release 1.0 hands off the views that ``make signoff``
+wrote on a clean checkout of commit 8cbb1df (run record Release 1.0).
 
 .. list-table::
    :header-rows: 1

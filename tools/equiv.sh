@@ -11,7 +11,7 @@ netlist=${NETLIST:-}
 # eqcheck refuses paths through a symbolic link, and build is one
 build=${BUILD:-build}
 work=$(realpath $build/$level)
-lib_dir=$(realpath $build/kit/lib)
+lib_dir=$(realpath ${LIB_DIR:-$build/kit/lib})
 mkdir -p $work/equiv
 
 # the reference is read from rtl/ now, so it must be the rtl that was synthesized

@@ -1,4 +1,4 @@
-lassign $argv out_dir coalesce_entries
+lassign $argv out_dir coalesce_entries sdc_file
 
 source tools/synth_setup.tcl
 read_liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
@@ -7,7 +7,7 @@ set_reset_inputs rst_n
 read_rtl -top cervia_slice -parameter COALESCE_ENTRIES=$coalesce_entries [lsort [glob rtl/*.v]]
 
 # the constraints source the port budget procedures that lie beside the sign-off command
-read_sdc -read_dir /opt/signoff constraints/cervia_slice_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # the instantiated clock gates stay, also where an enable is constant
 set_dont_touch [get_cells -quiet -hierarchical *.u_icg]

@@ -1,4 +1,4 @@
-lassign $argv out_dir
+lassign $argv out_dir sdc_file
 
 source tools/synth_setup.tcl
 read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib
@@ -9,7 +9,7 @@ set_reset_inputs {rst_n hresetn}
 read_rtl -top cervia_top -blackbox cervia_slice [lsort [glob rtl/*.v]]
 
 # the constraints source the port budget procedures that lie beside the sign-off command
-read_sdc -read_dir /opt/signoff constraints/cervia_top_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # the instantiated clock gates stay, also where an enable is constant
 set_dont_touch [get_cells -quiet -hierarchical *.u_icg]

@@ -35,29 +35,44 @@ RTL_FILES = $(wildcard rtl/*.v)
 SLICE_SYNTH_DIR := $(BUILD)/cervia_slice/synth
 TOP_SYNTH_DIR := $(BUILD)/cervia_top/synth
 
-# the slice is built again when its parameter changes
-$(SLICE_SYNTH_DIR)/parameters: tools-parameters
-	@mkdir -p $(@D)
-	@echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" | cmp -s - $@ || echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" > $@
+# the 1.1 GHz grade synthesizes the same rtl with its own constraints
+GRADE_BUILD := $(BUILD)/g11
+G11_SLICE_SYNTH_DIR := $(GRADE_BUILD)/cervia_slice/synth
+G11_TOP_SYNTH_DIR := $(GRADE_BUILD)/cervia_top/synth
 
-$(SLICE_SYNTH_DIR)/cervia_slice.v: $(RTL_FILES) $(SLICE_SYNTH_DIR)/parameters constraints/cervia_slice_func.sdc \
-  tools/synth_setup.tcl tools/synth_cervia_slice.tcl | $(KIT_LIBS)
-	@sha256sum $(RTL_FILES) > $(@D)/rtl.sha256
-	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_slice.tcl $(@D) $(COALESCE_ENTRIES) 2> $(@D)/synth.log \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+# folder and constraints of each build of the slice, which is built again
+# when its parameter changes
+define synth_slice
+$(1)/parameters: tools-parameters
+	@mkdir -p $$(@D)
+	@echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" | cmp -s - $$@ || echo "COALESCE_ENTRIES=$(COALESCE_ENTRIES)" > $$@
 
-$(TOP_SYNTH_DIR)/cervia_top.v: $(RTL_FILES) constraints/cervia_top_func.sdc \
-  tools/synth_setup.tcl tools/synth_cervia_top.tcl | $(KIT_LIBS)
-	@mkdir -p $(@D)
-	@sha256sum $(RTL_FILES) > $(@D)/rtl.sha256
-	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_top.tcl $(@D) 2> $(@D)/synth.log \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+$(1)/cervia_slice.v: $(RTL_FILES) $(1)/parameters $(2) tools/synth_setup.tcl tools/synth_cervia_slice.tcl | $(KIT_LIBS)
+	@sha256sum $(RTL_FILES) > $$(@D)/rtl.sha256
+	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_slice.tcl $$(@D) $(COALESCE_ENTRIES) $(2) 2> $$(@D)/synth.log \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $$(@D)/synth.log
+endef
+
+define synth_top
+$(1)/cervia_top.v: $(RTL_FILES) $(2) tools/synth_setup.tcl tools/synth_cervia_top.tcl | $(KIT_LIBS)
+	@mkdir -p $$(@D)
+	@sha256sum $(RTL_FILES) > $$(@D)/rtl.sha256
+	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_top.tcl $$(@D) $(2) 2> $$(@D)/synth.log \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+	@grep -h "\[FLOW-040\]" $$(@D)/synth.log
+endef
+
+$(eval $(call synth_slice,$(SLICE_SYNTH_DIR),constraints/cervia_slice_func.sdc))
+$(eval $(call synth_top,$(TOP_SYNTH_DIR),constraints/cervia_top_func.sdc))
+$(eval $(call synth_slice,$(G11_SLICE_SYNTH_DIR),constraints/cervia_slice_g11_func.sdc))
+$(eval $(call synth_top,$(G11_TOP_SYNTH_DIR),constraints/cervia_top_g11_func.sdc))
 
 synth-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
 synth-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
-synth: synth-cervia_slice synth-cervia_top
+synth-cervia_slice_g11: $(G11_SLICE_SYNTH_DIR)/cervia_slice.v
+synth-cervia_top_g11: $(G11_TOP_SYNTH_DIR)/cervia_top.v
+synth: synth-cervia_slice synth-cervia_top synth-cervia_slice_g11 synth-cervia_top_g11
 
 # equivalence of each synthesized level with its rtl
 equiv-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
@@ -70,10 +85,16 @@ equiv-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
 equiv-cervia_slice-placed: $(BUILD)/cervia_slice/2_gplace.v
 	NETLIST=$< BUILD=$(BUILD) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_slice $(COALESCE_ENTRIES)
 
+equiv-cervia_slice_g11: $(G11_SLICE_SYNTH_DIR)/cervia_slice.v
+	BUILD=$(GRADE_BUILD) LIB_DIR=$(LIB_DIR) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_slice $(COALESCE_ENTRIES)
+
+equiv-cervia_top_g11: $(G11_TOP_SYNTH_DIR)/cervia_top.v
+	BUILD=$(GRADE_BUILD) LIB_DIR=$(LIB_DIR) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
+
 tools-parameters:
 
 .PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top equiv-cervia_slice-placed \
-  tools-parameters
+  synth-cervia_slice_g11 synth-cervia_top_g11 equiv-cervia_slice_g11 equiv-cervia_top_g11 tools-parameters
 
 # leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL :=

@@ -11,22 +11,30 @@ define update_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
 endef
 
-# level, stage, script, files read besides the common ones, previous stage
+# configuration, stage, script, files read besides the common ones, previous
+# stage. A configuration builds its level (DESIGN_) in its own folder (DIR_)
+# with its own netlist, constraints and settings.
 define stage
-$(BUILD)/$(1)/$(2).sum: $(if $(5),$(BUILD)/$(1)/$(5).odb,$(NETLIST_$(1))) $(4) FORCE
-	$$(call update_sum,$(FLOW_COMMON) $(SDC_$(1)) flow/$(1)/setup.tcl flow/lib/$(3).tcl $(4) \
-	  $(if $(5),$(BUILD)/$(1)/$(5).sum,$(NETLIST_$(1))))
+$(DIR_$(1))/$(2).sum: $(if $(5),$(DIR_$(1))/$(5).odb,$(NETLIST_$(1))) $(4) FORCE
+	$$(call update_sum,$(FLOW_COMMON) $(SDC_$(1)) $(SETTINGS_$(1)) flow/lib/$(3).tcl $(4) \
+	  $(if $(5),$(DIR_$(1))/$(5).sum,$(NETLIST_$(1))))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+$(DIR_$(1))/$(2).odb: $(DIR_$(1))/$(2).sum
 	@echo "$(1) $(2)"
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) \
-	  SDC_FILE=$(SDC_$(1)) PNR_HOOKS=tools/hooks $(PNR) flow/lib/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
-	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BUILD)/$(1)/runtime.txt
+	LEVEL=$(DESIGN_$(1)) CONFIG=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_$(1)) NETLIST=$(NETLIST_$(1)) \
+	  SDC_FILE=$(SDC_$(1)) PNR_HOOKS=tools/hooks $(PNR) flow/lib/$(3).tcl > $(DIR_$(1))/$(2).log 2>&1 \
+	  || { tail -30 $(DIR_$(1))/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(DIR_$(1))/runtime.txt
 endef
 
 FLOW_COMMON := flow/lib/setup.tcl
+DIR_cervia_slice := $(BUILD)/cervia_slice
+DIR_cervia_top := $(BUILD)/cervia_top
+DESIGN_cervia_slice := cervia_slice
+DESIGN_cervia_top := cervia_top
+SETTINGS_cervia_slice := flow/cervia_slice/setup.tcl
+SETTINGS_cervia_top := flow/cervia_top/setup.tcl
 NETLIST_cervia_slice := $(BUILD)/cervia_slice/synth/cervia_slice.v
 NETLIST_cervia_top := $(BUILD)/cervia_top/synth/cervia_top.v
 SDC_cervia_slice := constraints/cervia_slice_func.sdc
@@ -35,11 +43,12 @@ SDC_cervia_top := constraints/cervia_top_func.sdc
 SLICE_FLOORPLAN := flow/cervia_slice/floorplan.tcl flow/cervia_slice/pdn.tcl flow/lib/scan_swap.tcl flow/ball_order.tcl
 SCAN_STITCH := flow/lib/scan_stitch.tcl
 REPORT := flow/lib/report.tcl
+CLOCK_TREE := flow/lib/clock.tcl flow/lib/clock_trim.tcl tools/hooks/clock.tcl
 
 $(eval $(call stage,cervia_slice,1_floorplan,floorplan,$(SLICE_FLOORPLAN)))
 $(eval $(call stage,cervia_slice,2_gplace,gplace,$(SCAN_STITCH),1_floorplan))
 $(eval $(call stage,cervia_slice,3_place,place,$(REPORT),2_gplace))
-$(eval $(call stage,cervia_slice,4_cts,cts,flow/lib/clock.tcl $(REPORT),3_place))
+$(eval $(call stage,cervia_slice,4_cts,cts,$(CLOCK_TREE) $(REPORT),3_place))
 $(eval $(call stage,cervia_slice,5_groute,groute,$(REPORT),4_cts))
 $(eval $(call stage,cervia_slice,6_route,route,$(REPORT),5_groute))
 
@@ -53,23 +62,28 @@ ABSTRACT_SOURCE ?= 6_route
 SLICE_CORNERS := slow typical fast
 SLICE_VIEWS := $(addprefix $(BUILD)/cervia_slice/,cervia_slice.lef $(foreach corner,$(SLICE_CORNERS),cervia_slice_$(corner).lib))
 
-$(BUILD)/cervia_slice/abstract.sdc: $(SDC_cervia_slice) FORCE
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# configuration of a slice
+define abstract
+$(DIR_$(1))/abstract.sdc: $(SDC_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@grep -v set_driving_cell $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(BUILD)/cervia_slice/abstract.sum: $(BUILD)/cervia_slice/$(ABSTRACT_SOURCE).odb $(BUILD)/cervia_slice/abstract.sdc FORCE
-	$(call update_sum,$(FLOW_COMMON) flow/lib/abstract.tcl $(BUILD)/cervia_slice/abstract.sdc $(BUILD)/cervia_slice/$(ABSTRACT_SOURCE).sum)
+$(DIR_$(1))/abstract.sum: $(DIR_$(1))/$(ABSTRACT_SOURCE).odb $(DIR_$(1))/abstract.sdc FORCE
+	$$(call update_sum,$(FLOW_COMMON) flow/lib/abstract.tcl $(DIR_$(1))/abstract.sdc $(DIR_$(1))/$(ABSTRACT_SOURCE).sum)
 
-$(BUILD)/cervia_slice/abstract.done: $(BUILD)/cervia_slice/abstract.sum
-	@echo "cervia_slice abstract from $(ABSTRACT_SOURCE)"
+$(DIR_$(1))/abstract.done: $(DIR_$(1))/abstract.sum
+	@echo "$(1) abstract from $(ABSTRACT_SOURCE)"
 	@for corner in $(SLICE_CORNERS); do \
-	  LEVEL=cervia_slice PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/cervia_slice CORNER=$$corner \
-	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_FILE=$(BUILD)/cervia_slice/abstract.sdc \
-	    $(PNR) flow/lib/abstract.tcl > $(BUILD)/cervia_slice/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/cervia_slice/abstract_$$corner.log; exit 1; }; \
+	  LEVEL=cervia_slice CONFIG=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_$(1)) CORNER=$$$$corner \
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) SDC_FILE=$(DIR_$(1))/abstract.sdc \
+	    $(PNR) flow/lib/abstract.tcl > $(DIR_$(1))/abstract_$$$$corner.log 2>&1 \
+	    || { tail -30 $(DIR_$(1))/abstract_$$$$corner.log; exit 1; }; \
 	done
-	@touch $@
+	@touch $$@
+endef
+
+$(eval $(call abstract,cervia_slice))
 
 TOP_FLOORPLAN := flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/lib/scan_swap.tcl flow/ball_order.tcl \
   $(BUILD)/cervia_slice/abstract.sum
@@ -77,7 +91,7 @@ TOP_FLOORPLAN := flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/lib/
 $(eval $(call stage,cervia_top,1_floorplan,floorplan,$(TOP_FLOORPLAN)))
 $(eval $(call stage,cervia_top,2_gplace,gplace,$(SCAN_STITCH),1_floorplan))
 $(eval $(call stage,cervia_top,3_place,place,$(REPORT),2_gplace))
-$(eval $(call stage,cervia_top,4_cts,cts,flow/lib/clock.tcl $(REPORT),3_place))
+$(eval $(call stage,cervia_top,4_cts,cts,$(CLOCK_TREE) $(REPORT),3_place))
 $(eval $(call stage,cervia_top,5_groute,groute,$(REPORT),4_cts))
 $(eval $(call stage,cervia_top,6_route,route,$(REPORT),5_groute))
 
@@ -122,12 +136,12 @@ LAYOUTS_cervia_slice := $(CELL_GDS)
 LAYOUTS_cervia_top := $(CELL_GDS) $(BUILD)/cervia_slice/cervia_slice.gds
 
 define gds
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/6_route.odb flow/lib/gds.py $(filter $(BUILD)/%,$(LAYOUTS_$(1)))
+$(DIR_$(1))/$(DESIGN_$(1)).gds: $(DIR_$(1))/6_route.odb flow/lib/gds.py $(filter $(BUILD)/%,$(LAYOUTS_$(1)))
 	@echo "$(1) gds"
 	@klayout -zz -r flow/lib/gds.py -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$(BUILD)/$(1)/6_route.def \
-	  -rd design=$(1) -rd layouts="$(LAYOUTS_$(1))" -rd black_boxes='fake.*' -rd out=$$@ \
-	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$(DIR_$(1))/6_route.def \
+	  -rd design=$(DESIGN_$(1)) -rd layouts="$(LAYOUTS_$(1))" -rd black_boxes='fake.*' -rd out=$$@ \
+	  > $(DIR_$(1))/gds.log 2>&1 || { tail -20 $(DIR_$(1))/gds.log; exit 1; }
 endef
 $(eval $(call gds,cervia_slice))
 $(eval $(call gds,cervia_top))
@@ -160,8 +174,10 @@ FORCE:
 
 include eco.mk
 
-include checks.mk
-
 include handoff.mk
+
+include grade.mk
+
+include checks.mk
 
 .DEFAULT_GOAL := all

@@ -3,13 +3,18 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := cervia_slice cervia_top
 HANDOFF_MODES := func shift
 
-# each stepping's build tree, final stage and constraints
+# each stepping's build tree, final stage and constraints, and the grade's;
+# a level's constraints are constraints/LEVEL$(SDC_INFIX)_MODE$(SDC_SUFFIX).sdc
 LAYOUT_a := $(BUILD)
 LAYOUT_b := $(ECO_BUILD)
+LAYOUT_g11 := $(GRADE_BUILD)
 FINAL_a := 6_route
 FINAL_b := 7_eco
+FINAL_g11 := 6_route
 SDC_SUFFIX_a :=
 SDC_SUFFIX_b := _b
+SDC_SUFFIX_g11 :=
+SDC_INFIX_g11 := _g11
 
 # one file a corner: $(call corner_files,PREFIX,SUFFIX)
 corner_files = $(foreach corner,$(SLICE_CORNERS),$(1)_$(corner)$(2))
@@ -25,10 +30,11 @@ $(3)/$(2).gds: $(LAYOUT_$(1))/$(2)/$(2).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# the timing views' constraints, without driving cells, as for the slice's abstract
-$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc: constraints/$(2)_func.sdc constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc
+# the timing views' constraints, without driving cells, as for the slice's
+# abstract; stepping b's add their changes to stepping a's
+$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc: constraints/$(2)$(SDC_INFIX_$(1))_func.sdc constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc
 	@mkdir -p $$(@D)
-	@{ grep -v set_driving_cell constraints/$(2)_func.sdc; \
+	@{ grep -v set_driving_cell constraints/$(2)$(SDC_INFIX_$(1))_func.sdc; \
 	  $(if $(SDC_SUFFIX_$(1)),grep -v '^source ' constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc;) } > $$@
 
 $$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(FINAL_$(1)).odb $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc \
@@ -37,24 +43,24 @@ $$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(FINAL_$(1)).odb $(HANDOFF_W
 	@echo "$(2) stepping $(1) views"
 	@mkdir -p $(3)
 	@for corner in $(SLICE_CORNERS); do \
-	  LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	  LEVEL=$(2) CONFIG=$(2)$(SDC_INFIX_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
 	    CORNER=$$$$corner SDC_FILE=$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log; exit 1; }; \
 	done
 
 $$(HANDOFF_SDCS_$(1)_$(2)) &: $$(HANDOFF_VIEWS_$(1)_$(2)) flow/lib/handoff_sdc.tcl \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc constraints/$(2)_$(mode)$(SDC_SUFFIX_$(1)).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(SDC_INFIX_$(1))_$(mode).sdc constraints/$(2)_$(mode)$(SDC_SUFFIX_$(1)).sdc)
 	@echo "$(2) stepping $(1) constraints"
 	@for mode in $(HANDOFF_MODES); do \
-	  LEVEL=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
-	    MODE=$$$$mode SDC_FILE=constraints/$(2)_$$$${mode}$(SDC_SUFFIX_$(1)).sdc OUT_DIR=$(3) \
+	  LEVEL=$(2) CONFIG=$(2)$(SDC_INFIX_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	    MODE=$$$$mode SDC_FILE=constraints/$(2)$(SDC_INFIX_$(1))_$$$${mode}$(SDC_SUFFIX_$(1)).sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log; exit 1; }; \
 	done
 endef
 
-$(foreach stepping,a b,$(foreach level,$(HANDOFF_LEVELS),\
+$(foreach stepping,a b g11,$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level,$(stepping),$(level),$(HANDOFF)/$(stepping)/$(level)))))
 
 # the slice's abstract and timing views, as the flow wrote them for the top
@@ -66,12 +72,13 @@ $(addprefix $(2)/,$(notdir $(SLICE_VIEWS))): $(2)/%: $(LAYOUT_$(1))/cervia_slice
 	cp $(LAYOUT_$(1))/cervia_slice/$$* $$@
 endef
 
-$(foreach stepping,a b,$(eval $(call handoff_slice_views,$(stepping),$(HANDOFF)/$(stepping)/cervia_slice)))
+$(foreach stepping,a b g11,$(eval $(call handoff_slice_views,$(stepping),$(HANDOFF)/$(stepping)/cervia_slice)))
 
 handoff-a: $(HANDOFF_FILES_a)
 handoff-b: $(HANDOFF_FILES_b)
-handoff: handoff-a handoff-b
+handoff-g11: $(HANDOFF_FILES_g11)
+handoff: handoff-a handoff-b handoff-g11
 
-all: slice-gds top-gds slice-eco-gds top-eco-gds handoff
+all: slice-gds top-gds slice-eco-gds top-eco-gds g11 handoff
 
-.PHONY: all handoff handoff-a handoff-b
+.PHONY: all handoff handoff-a handoff-b handoff-g11

@@ -18,8 +18,12 @@ AHB_WINDOW_UM = 40.0
 
 
 def settings(path):
+    # a configuration's settings may source another's, and override them
     values = {}
     for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"source (flow/\S+/setup\.tcl)$", line.strip())
+        if sourced:
+            values.update(settings(sourced.group(1)))
         found = re.match(r"set (\w+) (\S.*)$", line.strip())
         if found:
             values[found.group(1)] = found.group(2).strip("{}")
@@ -27,9 +31,9 @@ def settings(path):
 
 
 def lef_sizes(paths):
-    sizes, kinds = {}, {}
+    sizes, kinds, outputs = {}, {}, {}
     for path in paths:
-        name = None
+        name = pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] == ["MACRO"]:
@@ -38,7 +42,11 @@ def lef_sizes(paths):
                 sizes[name] = (float(words[1]), float(words[3]))
             elif name and words[:1] == ["CLASS"]:
                 kinds[name] = words[1]
-    return sizes, kinds
+            elif name and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.setdefault(name, set()).add(pin)
+    return sizes, kinds, outputs
 
 
 def unescape(name):
@@ -110,7 +118,8 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="configuration, such as cervia_slice_g11")
+    parser.add_argument("--design", help="the level that the configuration builds (default: --level)")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings")
@@ -126,7 +135,8 @@ def main():
     limits = tomllib.loads(Path(f"signoff/{args.level}.limits.toml").read_text())
     platform = Path(os.environ.get("PLATFORM_DIR", Path(os.environ["FLOW_HOME"]) / "platforms/asap7"))
     lefs = sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef")) + sorted((platform / "lef").glob("fake*.lef")) + args.lef
-    sizes, kinds = lef_sizes(lefs)
+    sizes, kinds, outputs = lef_sizes(lefs)
+    level = args.design or args.level
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die = [v / dbu for v in design["die"]]
@@ -168,14 +178,15 @@ def main():
 
     # aspect, long edges east to west
     aspect = (core[2] - core[0]) / (core[3] - core[1])
-    wanted_aspect = ASPECT[args.level]
+    wanted_aspect = ASPECT[level]
     print(f"aspect {aspect:.2f}:1")
     check.expect(abs(aspect / wanted_aspect - 1) <= 0.05, f"aspect {aspect:.2f}:1, about {wanted_aspect}:1 wanted")
 
     # cell mix: slvt share, and the buffers that hold repair inserted, by their
     # instance names, which the repair gives a prefix of its own
+    spares = {name: c for name, c in components.items() if name.startswith("spare_")}
     standard = {name: c["master"] for name, c in components.items() if kinds.get(c["master"]) == "CORE"
-                and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))}
+                and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL")) and name not in spares}
     area = {name: sizes[master][0] * sizes[master][1] for name, master in standard.items()}
     slvt = sum(1 for master in standard.values() if master.endswith("_SL"))
     prefixes = tuple(args.hold_prefix or ["hold"])
@@ -193,7 +204,7 @@ def main():
                      and not c["master"].startswith("cervia_slice")), key=lambda name: components[name]["x"])
     halo = float(setup["macro_halo"])
     channel = float(setup.get("logic_channel", 12))
-    if args.level == "cervia_slice":
+    if level == "cervia_slice":
         order = [r"bank\D*0", r"bank\D*1", r"tally", r"row", r"bank\D*2", r"bank\D*3"]
         check.expect(len(macros) == 6, f"{len(macros)} macros, six expected")
         for index, (name, pattern) in enumerate(zip(macros, order)):
@@ -207,7 +218,7 @@ def main():
             gap = box(east)[0] - box(west)[2]
             check.expect(abs(gap - channel) < 0.06, f"channel between {west} and {east} is {gap:.2f} um")
 
-    if args.level == "cervia_top":
+    if level == "cervia_top":
         slices = sorted((n for n, c in components.items() if c["master"] == "cervia_slice"), key=lambda n: components[n]["x"])
         check.expect(slices == [f"u_slice{k}" for k in range(4)], f"slices west to east are {slices}")
         for name in slices:
@@ -237,11 +248,43 @@ def main():
     if not args.unlegalized:
         check.expect(intruders == 0, f"{intruders} cells inside macro keep-outs")
 
+    # spare cells: clear of every macro, inputs on their cluster's tie cell,
+    # outputs open
+    if "spare_cluster" in setup:
+        clearance = float(setup["spare_clearance"])
+        near = [b + [clearance] for b in (box(name) for name in macros)]
+        close = [name for name in spares if any(
+            box(name)[0] < b[2] + c and b[0] - c < box(name)[2] and box(name)[1] < b[3] + c and b[1] - c < box(name)[3]
+            for *b, c in near)]
+        check.expect(not close, f"{len(close)} spare cells within {clearance} um of a macro")
+        ties = {name for name, c in spares.items() if c["master"].startswith("TIE")}
+        tie_nets = {net for net, terms in design["nets"].items() if any(inst in ties for inst, _ in terms)}
+        astray = set()
+        for net, terms in design["nets"].items():
+            for inst, pin in terms:
+                if inst in spares and inst not in ties and (pin in outputs.get(spares[inst]["master"], ()) or net not in tie_nets):
+                    astray.add(inst)
+        check.expect(not astray, f"{len(astray)} spare cells with a loaded output or an untied input")
+        check.expect(not any(inst not in spares and net in tie_nets for net, terms in design["nets"].items()
+                             for inst, _ in terms), "a spare tie net reaches a cell that is not a spare")
+        spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares.values())
+        share = spare_area / max(sum(area.values()), 1e-9)
+        mix = {}
+        for c in spares.values():
+            kind = c["master"].split("_ASAP7")[0]
+            mix[kind] = mix.get(kind, 0) + 1
+        print(f"spare cells {len(spares)} in {len(ties)} clusters, {spare_area:.1f} um2 "
+              f"({100 * share:.2f}% of the other cells' area): "
+              + ", ".join(f"{count} {kind}" for kind, count in sorted(mix.items())))
+        check.expect(0.005 <= share <= 0.02, f"spare cells are {100 * share:.2f}% of the cell area, about 1% wanted")
+    else:
+        check.expect(not spares, f"{len(spares)} spare cells, but the settings name none")
+
     # pins: capture pins south in ball order, every other one north
     pins = {name: pin for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"}
     for name, pin in pins.items():
         check.expect(LAYERS.index(pin.get("layer", "M1")) <= ceiling, f"pin {name} on {pin.get('layer')}")
-    if args.level == "cervia_slice":
+    if level == "cervia_slice":
         ball_order = re.findall(r"^\s+(\S+)$", Path(args.ball_order).read_text(), re.M)
         south = sorted((name for name, pin in pins.items() if pin["y"] / dbu < die[1] + 1), key=lambda n: pins[n]["x"])
         check.expect(south == ball_order, "south pins are not the capture pins in ball order")
@@ -249,7 +292,7 @@ def main():
         stray = set(pins) - set(south) - north
         check.expect(not stray, f"pins on neither edge: {sorted(stray)[:5]}")
         check.expect(set(pins) - set(ball_order) <= north, "a north pin is elsewhere")
-    if args.level == "cervia_top":
+    if level == "cervia_top":
         ball_order = re.findall(r"^\s+(\S+)$", Path(args.ball_order).read_text(), re.M)
         south = {name for name, pin in pins.items() if pin["y"] / dbu < die[1] + 1}
         north = {name for name, pin in pins.items() if pin["y"] / dbu > die[3] - 1}
@@ -274,7 +317,7 @@ def main():
         xs = [pins[n]["x"] / dbu for n in ahb]
         spread = max(xs) - min(xs) if xs else float("inf")
         check.expect(spread <= AHB_WINDOW_UM, f"the AHB pins spread over {spread:.1f} um, more than {AHB_WINDOW_UM} um")
-    if args.level in ("cervia_slice", "cervia_top"):
+    if level in ("cervia_slice", "cervia_top"):
         check.expect(abs(pins["clk"]["x"] / dbu - (die[0] + die[2]) / 2) < 1.0, "clk is not at the centre of the north edge")
 
     # scan chains

@@ -28,6 +28,15 @@ set core_width [expr {max(sqrt($core_area * $core_aspect), $tier_width)}]
 set core_height [snap [expr {$core_area / $core_width}] 2.16]
 set core_width [snap $core_width [expr {8 * $site_width}]]
 
+# a build with a released view keeps its outline
+if {[info exists released_view]} {
+  source flow/lib/outline.tcl
+  set released [released_master $released_view]
+  lassign [released_size $released] die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
+
 set derivation [open $build_dir/floorplan.rpt w]
 puts $derivation [format "cell area with scan twins  %9.1f um2" $cell_area]
 puts $derivation [format "macro area                 %9.1f um2" $macro_area]
@@ -95,3 +104,8 @@ foreach port [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+# and its pins
+if {[info exists released_view]} {
+  copy_pins $released
+}

@@ -16,6 +16,9 @@ set core_margin 2.16
 set macro_halo 2.0
 set logic_channel 12.0
 
+# power grid: M5 strap pitch over cells and memories
+set m5_strap_pitch 5.4
+
 # routing
 set top_layer M6
 set signal_layers M2-$top_layer

@@ -19,6 +19,17 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 set core_height [expr {round(($die_width / $die_aspect - 2 * $core_margin) / 2.16) * 2.16}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set north_strip [expr {$core_height - $slice_lift - $slice_height}]
+
+# a build with a released view must come out on its outline
+if {[info exists released_view]} {
+  source flow/lib/outline.tcl
+  set released [released_master $released_view]
+  lassign [released_size $released] released_width released_height
+  if {abs($released_width - $die_width) > 0.001 || abs($released_height - $die_height) > 0.001} {
+    error "die $die_width x $die_height, released $released_width x $released_height"
+  }
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -105,3 +116,8 @@ set_io_pin_constraint -pin_names $ahb_pins \
   -region top:[expr {$die_width / 2 - $ahb_window_east - $ahb_window_width}]-[expr {$die_width / 2 - $ahb_window_east}]
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+
+# and its pins
+if {[info exists released_view]} {
+  copy_pins $released
+}

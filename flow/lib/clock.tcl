@@ -25,6 +25,13 @@ set cts_options [list \
   -root_buf BUFx12_ASAP7_75t_R \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40]
+if {[info exists clock_buffers]} {
+  dict set cts_options -buf_list [lrange $clock_buffers 0 end-1]
+  dict set cts_options -root_buf [lindex $clock_buffers end]
+}
+if {[info exists clock_root_buffer]} {
+  dict set cts_options -root_buf $clock_root_buffer
+}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)/clock.tcl
 }
@@ -158,4 +165,9 @@ foreach {pins root} $memory_clocks {
 estimate_parasitics -placement
 foreach {name pin net stages} $memory_pins {
   puts [format "clock of %s at %.1f ps, %d buffers from %s" $name [slow_arrival [get_pins $pin]] $stages $net]
+}
+
+# a configuration can hold each clock's mean arrival to a target
+if {[info exists clock_arrival_target]} {
+  source flow/lib/clock_trim.tcl
 }

@@ -28,8 +28,13 @@ foreach port [$block getBTerms] {
 }
 puts "constant outputs: $ties on tie cells of their own"
 
-source flow/$level/floorplan.tcl
+source flow/$config/floorplan.tcl
 source flow/lib/scan_swap.tcl
-source flow/$level/pdn.tcl
+source flow/$config/pdn.tcl
+
+# spare cells for metal-only fixes, after the scan swap so that their flop stays plain
+if {[info exists spare_cluster]} {
+  source flow/lib/spares.tcl
+}
 
 save_stage 1_floorplan

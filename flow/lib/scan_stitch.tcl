@@ -76,10 +76,22 @@ dict for {domain chains} $scan_domains {
   set band 5.4
   for {set part 0} {$part < $count} {incr part} {
     set chain [lindex $chains $part]
+    set members [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+
+    # With scan_return set, the walk goes south along the strip's west half and
+    # back north along its east half, so that the chain ends near its scan_out
+    # pin on the north edge rather than at the south edge.
+    set middle inf
+    if {[info exists ::scan_return] && $::scan_return} {
+      set middle [lindex $members [expr {[llength $members] / 2}] 1]
+    }
     set keyed {}
-    foreach entry [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+    foreach entry $members {
       lassign $entry inst x y
       set row [expr {int(-$y / $band)}]
+      if {$x >= $middle} {
+        set row [expr {1000000 - $row}]
+      }
       set along [expr {($row % 2) ? -$x : $x}]
       lappend keyed [list $inst $row $along]
     }

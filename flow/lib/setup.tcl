@@ -1,4 +1,11 @@
 set level $::env(LEVEL)
+
+# a configuration's settings, by default the level's own; the speed grade
+# builds the same level with settings of its own
+set config $level
+if {[info exists ::env(CONFIG)]} {
+  set config $::env(CONFIG)
+}
 set platform $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir
@@ -14,7 +21,7 @@ set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
 set sync_flops {u_first u_second}
 
 # level settings
-source flow/$level/setup.tcl
+source flow/$config/setup.tcl
 
 # physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,0 +1,95 @@
+{
+  "top": "cervia_slice",
+  "files": [
+    "rtl/bank_pipe.v",
+    "rtl/capture.v",
+    "rtl/cervia_slice.v",
+    "rtl/clock_gate.v",
+    "rtl/coalesce.v",
+    "rtl/code_merge.v",
+    "rtl/compare.v",
+    "rtl/descramble.v",
+    "rtl/encode.v",
+    "rtl/passfail_out.v",
+    "rtl/records.v",
+    "rtl/rowcount.v",
+    "rtl/slice_regs.v",
+    "rtl/sram_128x64.v",
+    "rtl/sram_256x64.v",
+    "rtl/sweep.v",
+    "rtl/tally.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cervia_tb",
+    "files": [
+      "rtl/ahb_slave.v",
+      "rtl/bit_sync.v",
+      "rtl/cervia_top.v",
+      "rtl/cfg_bridge.v",
+      "rtl/passfail.v",
+      "rtl/record_fifo.v",
+      "rtl/record_mux.v",
+      "rtl/repair_table.v",
+      "rtl/reset_sync.v",
+      "rtl/slice_bus.v",
+      "rtl/solver.v",
+      "rtl/sram_128x64_2p.v",
+      "rtl/sram_256x32.v",
+      "rtl/top_regs.v",
+      "tb/cervia_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=coalesce",
+      "+test=density",
+      "+test=records",
+      "+test=collisions",
+      "+test=maps",
+      "+test=clk_reset",
+      "+test=ahb_reset",
+      "+test=band",
+      "+test=repair"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cervia_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/cervia_slice_g11_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1 @@
+source flow/cervia_top/pdn.tcl

@@ -63,6 +63,15 @@ check-latency-netlist: $(TOP_NETLIST) $(SLICE_NETLIST) $(CELL_MODELS)
 
 check-latency: check-latency-rtl check-latency-netlist
 
+G11_SLICE_NETLIST := $(G11_SLICE_SYNTH_DIR)/cervia_slice.v
+G11_TOP_NETLIST := $(G11_TOP_SYNTH_DIR)/cervia_top.v
+
+check-latency-netlist-g11: $(G11_TOP_NETLIST) $(G11_SLICE_NETLIST) $(CELL_MODELS)
+	$(call run_check,$@,$(call simulate,latency_bench,$(CELL_MODELS) $(TOP_MACRO_MODELS) $(G11_TOP_NETLIST) $(G11_SLICE_NETLIST) checks/latency.sv),FIGURE)
+
+check-xprop-netlist-g11: $(G11_TOP_NETLIST) $(G11_SLICE_NETLIST) $(CELL_MODELS)
+	$(call run_check,$@,$(call simulate,xprop_top_bench,$(CELL_MODELS) $(TOP_MACRO_MODELS) $(G11_TOP_NETLIST) $(G11_SLICE_NETLIST) checks/xprop_top.sv),cycles checked)
+
 # scan shift through every chain of the stitched netlists
 SCAN_SLICE := $(BUILD)/cervia_slice/$(SCAN_STAGE).v
 SCAN_TOP := $(BUILD)/cervia_top/$(SCAN_STAGE).v
@@ -76,6 +85,19 @@ check-scan-top: $(SCAN_TOP) $(SCAN_SLICE) $(CELL_MODELS)
 	  --models $(CELL_MODELS) $(TOP_MACRO_MODELS) --work $(CHECK_DIR)/scan_top --verilate "$(VERILATE)",^(ok|FAIL) |scan_shift)
 
 check-scan: check-scan-slice check-scan-top
+
+SCAN_SLICE_G11 := $(DIR_cervia_slice_g11)/$(SCAN_STAGE).v
+SCAN_TOP_G11 := $(DIR_cervia_top_g11)/$(SCAN_STAGE).v
+
+check-scan-slice-g11: $(SCAN_SLICE_G11) $(CELL_MODELS)
+	$(call run_check,$@,python3 checks/scan_shift.py --top cervia_slice --chains 4 --netlist $(SCAN_SLICE_G11) \
+	  --models $(CELL_MODELS) $(SLICE_MACRO_MODELS) --work $(CHECK_DIR)/scan_slice_g11 --verilate "$(VERILATE)",^(ok|FAIL) |scan_shift)
+
+check-scan-top-g11: $(SCAN_TOP_G11) $(SCAN_SLICE_G11) $(CELL_MODELS)
+	$(call run_check,$@,python3 checks/scan_shift.py --top cervia_top --chains 20 --netlist $(SCAN_TOP_G11) $(SCAN_SLICE_G11) \
+	  --models $(CELL_MODELS) $(TOP_MACRO_MODELS) --work $(CHECK_DIR)/scan_top_g11 --verilate "$(VERILATE)",^(ok|FAIL) |scan_shift)
+
+check-scan-g11: check-scan-slice-g11 check-scan-top-g11
 
 # flat timing across the hierarchy, on the sign-off's final netlists and parasitics
 SIGNOFF_OUT := build/signoff
@@ -99,8 +121,17 @@ endef
 $(foreach mode,func shift,$(foreach corner,SS FF,\
   $(eval $(call flat_target,$(mode),$(corner),))$(eval $(call flat_target,$(mode),$(corner),_b))))
 
+# the grade's, on its own constraints
+define flat_grade_target
+check-flat_g11-$(1)-$(2):
+	$$(call run_check,$$@,$$(call flat_timing,$(1),$(2),constraints/cervia_top_g11_$(1).sdc,$$@,_g11),^flat timing|^FAIL)
+.PHONY: check-flat_g11-$(1)-$(2)
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_grade_target,$(mode),$(corner)))))
+
 check-flat-timing: check-flat-func-SS check-flat-func-FF check-flat-shift-SS check-flat-shift-FF
 check-flat-timing-b: check-flat_b-func-SS check-flat_b-func-FF check-flat_b-shift-SS check-flat_b-shift-FF
+check-flat-timing-g11: check-flat_g11-func-SS check-flat_g11-func-FF check-flat_g11-shift-SS check-flat_g11-shift-FF
 
 # targets that the sign-off command doesn't measure, on each level's final layout
 check-targets-slice: $(BUILD)/cervia_slice/$(FINAL_STAGE).odb
@@ -112,6 +143,44 @@ check-targets-top: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
 	  --chains $(BUILD)/cervia_top/scan_chains.txt --lef $(BUILD)/cervia_slice/cervia_slice.lef,^[a-z]|^FAIL)
 
 check-targets: check-targets-slice check-targets-top
+
+check-targets-slice-g11: $(DIR_cervia_slice_g11)/$(FINAL_STAGE).odb
+	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_slice_g11 --design cervia_slice \
+	  --def $(DIR_cervia_slice_g11)/$(FINAL_STAGE).def --chains $(DIR_cervia_slice_g11)/scan_chains.txt,^[a-z]|^FAIL)
+
+check-targets-top-g11: $(DIR_cervia_top_g11)/$(FINAL_STAGE).odb
+	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_top_g11 --design cervia_top \
+	  --def $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --chains $(DIR_cervia_top_g11)/scan_chains.txt \
+	  --lef $(DIR_cervia_slice_g11)/cervia_slice.lef,^[a-z]|^FAIL)
+
+# the grade drops into release 1.0's place: outline and pins, and at the top
+# the mean clock arrival at each corner within 10 ps of 1.0's
+INSERTION_CORNERS := slow typical fast
+
+# configuration, report
+define insertion_report
+$(2): $(DIR_$(1))/$(FINAL_STAGE).odb checks/insertion_delay.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@for corner in $(INSERTION_CORNERS); do \
+	  LEVEL=$(DESIGN_$(1)) CONFIG=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_$(1)) STAGE=$(FINAL_STAGE) \
+	    CORNER=$$$$corner SDC_FILE=$(SDC_$(1)) REPORT=$$@ \
+	    $(PNR) checks/insertion_delay.tcl > $$@.$$$$corner.log 2>&1 || { tail -20 $$@.$$$$corner.log; rm -f $$@; exit 1; }; \
+	done
+endef
+$(eval $(call insertion_report,cervia_top,$(CHECK_DIR)/insertion_cervia_top.txt))
+$(eval $(call insertion_report,cervia_top_g11,$(CHECK_DIR)/insertion_cervia_top_g11.txt))
+
+check-drop-in-slice-g11: $(DIR_cervia_slice)/$(FINAL_STAGE).odb $(DIR_cervia_slice_g11)/$(FINAL_STAGE).odb
+	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_slice)/$(FINAL_STAGE).def \
+	  --new $(DIR_cervia_slice_g11)/$(FINAL_STAGE).def,^(ok|FAIL|die|drop_in))
+
+check-drop-in-top-g11: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11.txt
+	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
+	  --new $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11.txt,^(ok|FAIL|die|drop_in))
+
+check-grade-targets: check-targets-slice-g11 check-targets-top-g11 check-drop-in-slice-g11 check-drop-in-top-g11
 
 # the top's stepping b ECO changed nothing, and the sign-off's frozen check
 # refuses a final layout that equals its start; this stands in for it
@@ -182,20 +251,31 @@ bad-frozen-top-b: bad-ahb_pin_astray
 	$(call run_bad_case,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
 	  --final $(BAD_DIR)/ahb_pin_astray.def,^FAIL the layouts differ)
 
+# a pin moved, and a mean clock arrival 12 ps late at the fast corner
+bad-drop-in: bad-ahb_pin_astray
+	$(call run_bad_case,$@,python3 checks/drop_in.py --released $(BUILD)/cervia_top/6_route.def \
+	  --new $(BAD_DIR)/ahb_pin_astray.def,^FAIL pins moved)
+
+bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
+	$(call run_bad_case,$@,python3 checks/drop_in.py --released $(BUILD)/cervia_top/6_route.def \
+	  --new $(BUILD)/cervia_top/6_route.def --released-arrivals tests/cases/arrivals_released.txt \
+	  --new-arrivals tests/cases/arrivals_late.txt,^FAIL mean clock arrival clk at fast)
+
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b bad-survivors slice-check-bad
+  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure
 # is listed at the end.
 # An ECO adds its configurations and layouts by ECO_SIGNOFF_CONFIGS and ECO_SIGNOFF_GDS.
-SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS)
-SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS)
+SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS) $(GRADE_SIGNOFF_CONFIGS)
+SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS) $(GRADE_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
-  check-frozen-top-b check-survivors check-bad-inputs
+  check-frozen-top-b check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
+  check-flat-timing-g11 check-grade-targets
 
 signoff:
-	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(CHECK_DIR) $(HANDOFF) \
+	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(CHECK_DIR) $(HANDOFF) \
 	  $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
 	@mkdir -p $(CHECK_DIR)
 	@$(MAKE) --no-print-directory -k signoff-levels $(SIGNOFF_CHECKS) handoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \
@@ -220,4 +300,6 @@ signoff-levels: $(SIGNOFF_GDS)
   check-flat-timing-b \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
   bad-hold_padding bad-ahb_pin_astray check-frozen-top-b bad-frozen-top-b check-survivors bad-survivors check-bad-inputs signoff \
-  signoff-levels
+  signoff-levels check-flat-timing-g11 check-targets-slice-g11 check-targets-top-g11 check-drop-in-slice-g11 \
+  check-drop-in-top-g11 check-grade-targets check-scan-slice-g11 check-scan-top-g11 check-scan-g11 \
+  check-latency-netlist-g11 check-xprop-netlist-g11 bad-drop-in bad-drop-in-arrivals

@@ -3,7 +3,8 @@
 same die, and every signal pin of the released layout on the same layer,
 shape and place, with no pin added or lost. With two insertion-delay reports
 it also holds the mean clock arrival at the registers, per clock and corner,
-to within a bound of the released one."""
+to within a bound of the released one, and the spread of the registers'
+arrivals to a bound of its own."""
 
 import argparse
 import re
@@ -42,10 +43,10 @@ def read_arrivals(path):
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
-        found = re.fullmatch(r"(\S+) (\S+) (-?\d+(?:\.\d+)?)", line.strip())
+        found = re.fullmatch(r"(\S+) (\S+) (-?\d+(?:\.\d+)?) (\d+(?:\.\d+)?)", line.strip())
         if not found:
             raise ValueError(f"{path}: unparsed line '{line}'")
-        arrivals[(found.group(1), found.group(2))] = float(found.group(3))
+        arrivals[(found.group(1), found.group(2))] = (float(found.group(3)), float(found.group(4)))
     return arrivals
 
 
@@ -55,7 +56,8 @@ def main():
     parser.add_argument("--new", required=True, help="DEF of the new layout")
     parser.add_argument("--released-arrivals", help="'corner clock ps' lines of the released layout")
     parser.add_argument("--new-arrivals", help="the same of the new layout")
-    parser.add_argument("--bound-ps", type=float, default=10.0)
+    parser.add_argument("--bound-ps", type=float, default=10.0, help="largest shift of the mean arrival")
+    parser.add_argument("--spread-ps", type=float, default=30.0, help="largest spread of the new layout's arrivals")
     args = parser.parse_args()
 
     failures = 0
@@ -95,10 +97,14 @@ def main():
             print(f"FAIL the reports name different corners and clocks: {sorted(before)} and {sorted(after)}")
             return 1
         for key in sorted(before):
-            shift = after[key] - before[key]
+            shift = after[key][0] - before[key][0]
             verdict = "ok" if abs(shift) <= args.bound_ps else "FAIL"
-            print(f"{verdict} mean clock arrival {key[1]} at {key[0]}: {after[key]:.1f} ps, released "
-                  f"{before[key]:.1f} ps, {shift:+.1f} ps (within {args.bound_ps:g})")
+            print(f"{verdict} mean clock arrival {key[1]} at {key[0]}: {after[key][0]:.1f} ps, released "
+                  f"{before[key][0]:.1f} ps, {shift:+.1f} ps (within {args.bound_ps:g})")
+            failures += verdict == "FAIL"
+            verdict = "ok" if after[key][1] <= args.spread_ps else "FAIL"
+            print(f"{verdict} arrival spread {key[1]} at {key[0]}: {after[key][1]:.1f} ps, released "
+                  f"{before[key][1]:.1f} ps (at most {args.spread_ps:g})")
             failures += verdict == "FAIL"
 
     if failures:

@@ -1,5 +1,6 @@
-# mean clock arrival at the registers, from which the port budgets count, at
-# one corner a session; a line "corner clock ps" for each clock
+# mean clock arrival at the registers, from which the port budgets count, and
+# the spread of the registers' arrivals, at one corner a session; a line
+# "corner clock mean spread" (ps) for each clock
 source flow/lib/setup.tcl
 load_stage $::env(STAGE) 1
 set_propagated_clock [all_clocks]
@@ -12,6 +13,13 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {$arrival eq ""} {
     error "no clock arrival for $clock at $corner"
   }
-  puts $report [format "%s %s %.1f" $corner $clock $arrival]
+  set mids {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend mids [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
+  puts $report [format "%s %s %.1f %.1f" $corner $clock $arrival $spread]
 }
 close $report

@@ -605,7 +605,8 @@ without violations (run record Slice strap pitch). It takes twice the M5 area
 for supply, 8.9% against 4.4%, on the layer that carries the north pins and
 the routes over the macros. The 5.4 um pitch is kept, because its margin is
 already taken against nearly twice the specification's SRAM power. The
-tighter pitch is the first step if a later SRAM view raises the load.
+tighter pitch is the first step if a later SRAM view raises the load, and the
+1.1 GHz grade takes it (Speed grade 1.1).
 
 Floorplan
 ---------
@@ -964,3 +965,124 @@ from which the ECO repairs and the sign-off times and checks transitions, but
 the sign-off's check of those constraints holds them only to stepping A's
 5 ps and 120 ps. The limits thus misstate stepping B's requirements, which
 signoff/pending records with the figures that the layouts reach.
+
+Speed grade 1.1
+---------------
+
+The speed grade is the same design closed at 1.1 GHz (909 ps), to replace
+release 1.0 in the same chip without change there. Its configurations are
+``cervia_slice_g11`` and ``cervia_top_g11``. The RTL, the pipeline depths and
+the cycle behaviour at the ports are release 1.0's, and so are the outlines,
+the pins, their order and the ball order. Stepping B's 10 ps of hold
+uncertainty and 90 ps data transition limit hold for every layout made after
+its aging review, so the grade is closed with them. The port budgets stay in
+ns, and crossings between ``clk`` and ``hclk`` are bounded at 909 ps.
+
+Each level is synthesized again from the same RTL against the grade's
+constraints, and laid out with release 1.0's settings except for those below.
+The floorplan reads release 1.0's abstract of the level and keeps its die and
+every signal pin on the same layer, shape and place. The top is built, timed
+and laid out on the grade's slice views, and its GDS holds the grade's slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.0
+     - grade
+     - reason
+   * - slice M5 straps
+     - every 5.4 um
+     - every 2.7 um
+     - the drop grows with the clock (Power grid below)
+   * - slice clock root
+     - BUFx12
+     - BUFx16f
+     - the grade's slice tree came 9 ps later than 1.0's
+   * - top clock tree
+     - BUFx4 to BUFx12
+     - BUFx8 to BUFx16f, and delay at each root
+     - the mean clock arrival stays at 1.0's (Clock insertion below)
+   * - scan chain order
+     - bands from north to south
+     - south along the strip's west half, north along its east half
+     - each chain ends near its ``scan_out`` pin
+   * - slice scan port budget, outside
+     - 400 ps (func), 4.0 ns (shift)
+     - 500 ps (func), 4.5 ns (shift)
+     - the budgets add up across the levels (Scan ports below)
+   * - spare cells
+     - none
+     - about 1% of the cell area
+     - metal-only fixes (Spare cells below)
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Every port budget of the chip counts from the top's mean clock arrival at its
+registers, so the grade keeps it within 10 ps of release 1.0's at each corner.
+A tree built with 1.0's settings came out 40 ps later at SS, with one stage
+more on its way to the registers of the west zone, 340 um from the clock pin.
+The grade's tree is built of BUFx8, BUFx12 and BUFx16f, which comes out
+earlier, and the flow then adds delay cells at the root of each clock, ahead
+of the whole tree, while they bring the mean arrival as placed nearer release
+1.0's at the slow and the fast corner together. The targets were measured on
+release 1.0's tree stage in the way that the port budgets count arrival:
+487.4 and 265.4 ps for ``clk``, 86.5 and 45.6 ps for ``hclk``. The slices'
+own insertion delay comes from their views, and the grade's slice tree is
+held near 1.0's by its larger root buffer.
+
+Scan ports
+~~~~~~~~~~
+
+In release 1.0 the slice kept 400 ps outside its scan ports, and the top
+another 400 ps outside its pins, to which the slices' chains run straight.
+The path from a slice chain's last flop to ``scan_out`` thus booked the
+outside budget twice, and it was the flat worst path at 1.0 GHz. The grade's
+slice keeps 500 ps outside its scan ports in mode func, the top's 400 ps and
+100 ps for the top's wire between the pins, and 4.5 ns in mode shift. The
+path was long because each chain was walked from north to south and so ended
+at the south edge, about 100 um from its ``scan_out`` pin on the north edge.
+The grade walks each chain's strip south along its west half and back north
+along its east half, so that the chain ends near the north edge.
+
+Power grid
+~~~~~~~~~~
+
+The slice dropped 0.93% at 1.0 GHz. Its cells' power and the SRAMs' own power
+grow with the clock, so the same grid would come to about 1.0% at 1.1 GHz,
+its whole share. M5 straps at 2.7 um read 0.60% at 1.0 GHz and routed without
+violations or overflow (run record Slice strap pitch), so the grade's slice
+takes that pitch, at twice the M5 area for supply. The top's grid is release
+1.0's.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only fixes, in clusters of 16 cells
+(1.56 um2) from which small logic changes and a few registers can be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of a cluster
+     - use
+   * - TIELOx1
+     - ties every input of the cluster low
+   * - 2 NAND2xp5, 2 NOR2xp33, 2 AOI22xp5, 2 OAI22xp5, XOR2xp5
+     - gates of a logic change
+   * - 2 INVx1, INVx2, BUFx2
+     - inversion, buffering
+   * - 2 DFFHQNx1
+     - registers, without scan
+
+The count is a share of the netlist's cell area at the floorplan: 1.2% in the
+slice, whose repair adds about a third, and 1.8% in the top, whose repair of
+the long wires adds about three quarters, which gives about 1% of each
+routed level's cell area. The clusters are placed at the floorplan, each
+abutted in one row, spread evenly over the free standard-cell area at least
+6 um (slice) or 5 um (top) from every macro. That keeps them out of the
+channels between macros, which are 12 and 10 um wide, and out of the rows
+beside the macros. Their inputs are tied, their outputs are open, and they are
+fixed and marked don't-touch, so that no repair takes them. They are layout
+cells, not logic, and count toward no size.

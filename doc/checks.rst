@@ -44,6 +44,20 @@ in tests/cases on which it must fail.
        sign-off's frozen check, which refuses a final layout equal to its
        start (signoff/pending), and fails on any difference
      - the routed DEF of stepping A and the ECO's DEF of stepping B, top
+   * - ``check-grade-targets``
+     - the 1.1 GHz grade: the targets of ``check-targets`` at each level, its
+       spare cells (share of the cell area, at least the settings' clearance
+       from every macro, inputs on their cluster's tie cell, outputs open),
+       release 1.0's die and signal pins, and at the top the mean clock
+       arrival at its registers within 10 ps of release 1.0's at slow,
+       typical and fast, with the arrivals' spread at most 30 ps
+     - the final DEF of each grade level against release 1.0's, and each
+       top's routed database, extracted, one corner a session
+   * - ``check-scan-g11``, ``check-latency-netlist-g11``,
+       ``check-xprop-netlist-g11``, ``check-flat-timing-g11``
+     - the checks of the same names above, on the grade
+     - the grade's final and synthesized netlists, its sign-off's netlists
+       and parasitics, and its constraints
    * - ``check-survivors``
      - the mutants that survive the sign-off's draw change no output of
        their units under the port rules (Surviving mutants)
@@ -79,13 +93,19 @@ end points, split into launch clock, data and capture clock, each with the
 delay in the top and in the slice. A pin's delay counts to the level that
 holds the pin, and a report that cannot be split that way fails the run.
 
+The mean clock arrival is the mean, over the rising-edge registers of the
+level that are not macros, of the midpoint of each register's early and late
+arrival, as the sign-off's port budgets count it. Its spread is the latest of
+those midpoints less the earliest.
+
 Landing checks
 --------------
 
 ``.ci/run`` runs the sign-off command's lock, design, bench and mutant checks
 on both levels, the slice through global placement (``make ci-flow``), the
 equivalence of that placed netlist with the RTL, the early sign-off run of
-each level (the placed slice, the synthesized top), and the checks of unknowns,
+each level (the placed slice, the synthesized top, and the grade's
+synthesized netlists), and the checks of unknowns,
 latency and scan shift on the placed slice. A failing check stays in the run
 and fails it, unless signoff/pending lists it.
 
@@ -93,14 +113,15 @@ Sign-off
 --------
 
 ``make signoff`` deletes both levels' builds, rebuilds them to GDS with the
-stepping B ECO, runs the sign-off command on the slice and then the top of
-stepping A and then of stepping B, and then every check above, flat timing
-for each stepping. It goes on past failures and lists them at the end. The
-stepping B configurations and layouts join the run through
-``ECO_SIGNOFF_CONFIGS`` and ``ECO_SIGNOFF_GDS``, which the ECO's make include
-sets. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
+stepping B ECO and the 1.1 GHz grade, runs the sign-off command on the slice
+and then the top of stepping A, of stepping B and of the grade, and then
+every check above, flat timing for each. It goes on past failures and lists
+them at the end. The stepping B and grade configurations and layouts join the
+run through ``ECO_SIGNOFF_CONFIGS``, ``ECO_SIGNOFF_GDS``,
+``GRADE_SIGNOFF_CONFIGS`` and ``GRADE_SIGNOFF_GDS``, which their make
+includes set. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
 configuration's figures to runs/signoff.csv. The design is signed off when
-all four configurations give SIGNOFF PASS and every check passes.
+all six configurations give SIGNOFF PASS and every check passes.
 
 Surviving mutants
 -----------------

@@ -6,7 +6,9 @@ requirements, and each finding came with a concrete failing case. Nothing was
 run in either review. The plan was fixed after each review. Rows DR-1 to DR-9
 come from the first review, and rows R2-1 to R2-6 from the second, which read
 the fixed plan. Row M-1 comes from the sign-off's mutant check of the frozen
-RTL.
+RTL. Rows G-1 to G-5 come from the review of the 1.1 GHz speed grade's plan
+(Cervia-RA plan, Speed grade 1.1), which read it against the requirements and
+release 1.0's records.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +198,54 @@ RTL.
      - Slice testbench (``cervia_slice_tb``, one run): failing data in idle
        capture cycles, ``pf_fail`` against ``pf_valid`` and ``cfg_err`` and
        ``cfg_rdata`` against ``cfg_ack`` in every cycle.
+   * - G-1
+     - The top had +71.3 ps at 1.0 GHz, about -20 ps at 909 ps, on paths that
+       are mostly wire (pass/fail from the far slices, record links from
+       slice 3). An extra pass/fail stage would change the 5-cycle latency
+       that the locked testbench checks.
+     - high
+     - The grade keeps release 1.0's pipeline depths and cycle behaviour and
+       closes the top by implementation.
+     - ``cervia_top_g11`` sign-off at 909 ps (run record Speed grade 1.1,
+       sign-off), and ``check-latency-netlist-g11``: 5 cycles on the grade's
+       netlists.
+   * - G-2
+     - A new clock tree moves the top's insertion delay, from which every
+       port budget of the chip counts. A 40 ps shift takes 40 ps of the
+       capture budget, or makes a hold miss in the neighbour's registers.
+     - high
+     - The top's mean ``clk`` and ``hclk`` arrival stays within 10 ps of
+       release 1.0's at each corner: a tree that comes out early, and delay at
+       each root.
+     - ``check-drop-in-top-g11``: mean arrival and its spread at slow,
+       typical and fast against release 1.0's (run record Speed grade 1.1,
+       first layouts).
+   * - G-3
+     - The flat worst path at 1.0 GHz (``u_slice1/u_compare.s2_fail[50]`` to
+       ``scan_out[5]``, +20.7 ps) booked the outside budget of the scan
+       output twice, once in the slice and once at the top, about -70 ps at
+       909 ps.
+     - high
+     - The slice's scan budgets add up with the top's (500 ps outside in
+       func, 4.5 ns in shift), and chains end near their ``scan_out`` pins.
+     - ``check-flat-timing-g11``: setup and hold across both levels in modes
+       func and shift, at SS and FF, after routing.
+   * - G-4
+     - Spare cells at 1 to 2% of the area, spread into the channels between
+       macros, crowd the read-modify-write pipelines that the grade must
+       speed up, inside a locked outline.
+     - medium
+     - About 1% of the cell area, at least half a channel from every macro;
+       layout cells that count toward no size.
+     - ``check-grade-targets``: spare cells' share, distance from the macros,
+       tied inputs and open outputs, and utilization against release 1.0's.
+   * - G-5
+     - Grade-only RTL behind a parameter of shared files changes release
+       1.0's file lists and mutant draw, and a parameter override on the
+       hardened slice cannot be signed off.
+     - medium
+     - An RTL change, should three implementation attempts miss, goes into
+       files of the grade's own; none was needed.
+     - Release 1.0's layouts rebuild byte for byte after the grade's flow
+       changes (run record Speed grade 1.1, first layouts), and its
+       configurations keep their verdicts in the whole run.

@@ -54,3 +54,7 @@ fifth_whole_signoff_top,signoff,71.3,0.0,10.4,0,0,1141
 fifth_whole_signoff_slice_b,signoff,47.1,0.0,4.7,,0,4363
 fifth_whole_signoff_top_b,signoff,71.3,0.0,5.4,,0,1141
 slice_strap_pitch,6_route,109.1,0.0,11.2,0,0,4300
+grade_first_layouts_slice,3_place,59.6,0.0,-15.1,,,4609
+grade_first_layouts_slice,6_route,32.8,0.0,9.2,0,0,4748
+grade_first_layouts_top,3_place,75.8,0.0,-12.7,,,1238
+grade_first_layouts_top,6_route,44.2,0.0,6.8,0,0,1251

@@ -27,6 +27,20 @@ cervia_slice_b,setup_slack_ns,0.047079
 cervia_slice_b,synth_cells,26274
 cervia_slice_b,timed_endpoints,21588
 cervia_slice_b,wire_length_um,199645
+cervia_slice_g11,bench_beats_per_kcycle,1000
+cervia_slice_g11,bench_cycles,75339
+cervia_slice_g11,cell_area_um2,4751.04
+cervia_slice_g11,core_area_um2,14551.1
+cervia_slice_g11,die_area_um2,15631.6
+cervia_slice_g11,excepted_endpoints,0
+cervia_slice_g11,exceptions,2
+cervia_slice_g11,hold_slack_ns,0.008869
+cervia_slice_g11,period_ns,0.909
+cervia_slice_g11,power_mw,46.7833
+cervia_slice_g11,setup_slack_ns,0.044788
+cervia_slice_g11,synth_cells,26681
+cervia_slice_g11,timed_endpoints,21588
+cervia_slice_g11,wire_length_um,207529
 cervia_top,bench_beats_per_kcycle,1000
 cervia_top,bench_cycles,69242
 cervia_top,cell_area_um2,1141.12
@@ -57,3 +71,18 @@ cervia_top_b,setup_slack_ns,0.071299
 cervia_top_b,synth_cells,4408
 cervia_top_b,timed_endpoints,8158
 cervia_top_b,wire_length_um,135652
+cervia_top_g11,bench_beats_per_kcycle,1000
+cervia_top_g11,bench_cycles,75339
+cervia_top_g11,cell_area_um2,1255.62
+cervia_top_g11,core_area_um2,86388.2
+cervia_top_g11,die_area_um2,89846.4
+cervia_top_g11,excepted_endpoints,560
+cervia_top_g11,exceptions,18
+cervia_top_g11,hold_slack_ns,0.007163
+cervia_top_g11,max_delays_ns,0.909
+cervia_top_g11,period_ns,0.909
+cervia_top_g11,power_mw,205.787
+cervia_top_g11,setup_slack_ns,0.03984
+cervia_top_g11,synth_cells,4411
+cervia_top_g11,timed_endpoints,8158
+cervia_top_g11,wire_length_um,135834

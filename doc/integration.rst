@@ -14,7 +14,8 @@ Deliverables
 
 ``make`` builds both levels of both steppings to GDS and writes the views
 below into build/handoff/STEPPING/LEVEL, with STEPPING ``a`` or ``b`` and
-LEVEL ``cervia_slice`` or ``cervia_top``. ``make handoff`` (or ``handoff-a``
+LEVEL ``cervia_slice`` or ``cervia_top``. The 1.1 GHz grade's views go to
+build/handoff/g11/LEVEL (Speed grade 1.1). ``make handoff`` (or ``handoff-a``
 and ``handoff-b`` for one stepping) builds only what the views need. Stepping
 A's views are taken from the routed database, and stepping B's from the
 database after its ECO. Release 1.0 hands off the views that ``make signoff``
@@ -498,11 +499,130 @@ steppings within the 8% of hold-buffer area, that the specification allows.
 The top needed no change, so its stepping B layout is its stepping A layout
 around the slices' stepping B layouts.
 
+Speed grade 1.1
+---------------
+
+The 1.1 GHz grade is the same block closed at 909 ps (Cervia-RA plan, Speed
+grade 1.1). It replaces release 1.0 without change in the chip: the same
+ports and cycle behaviour (pass/fail five cycles from capture pin to output
+pin, one beat a cycle on every channel), the same outlines, pins, pin order
+and ball order, the same port budgets in ns, and the top's mean clock arrival
+within 10 ps of release 1.0's at every corner. It is built with stepping B's
+10 ps of hold uncertainty and 90 ps data transition limit. ``make`` writes
+its views into build/handoff/g11/LEVEL, with the same files and contents as
+the views of the steppings (``make handoff-g11`` alone); the top's views are
+built on the grade's slice.
+
+``check-drop-in-slice-g11`` and ``check-drop-in-top-g11`` compare the grade's
+routed layouts with release 1.0's: the die, and every signal pin on the same
+layer, shape and place. The top's check also holds the mean clock arrival at
+its registers, which the port budgets count from, to within 10 ps of release
+1.0's at each corner, and the spread of those arrivals to 30 ps. The figures
+below come from the grade's sign-off run (run record Speed grade 1.1,
+sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.0
+     - grade
+   * - ``clk``, slow
+     - 453.2 ps
+     - 450.5 ps
+   * - ``clk``, typical
+     - 321.6 ps
+     - 322.1 ps
+   * - ``clk``, fast
+     - 245.8 ps
+     - 248.7 ps
+   * - ``hclk``, slow
+     - 83.2 ps
+     - 76.6 ps
+   * - ``hclk``, typical
+     - 58.2 ps
+     - 54.1 ps
+   * - ``hclk``, fast
+     - 44.2 ps
+     - 41.7 ps
+
+Insertion delay as the delivered views give it, in the way of the table under
+Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typical
+     - fast
+   * - ``cervia_top``, ``clk``
+     - 410.7 to 466.5 ps
+     - 296.9 to 338.1 ps
+     - 231.5 to 266.4 ps
+   * - ``cervia_top``, ``hclk``
+     - 65.2 to 71.1 ps
+     - 46.4 to 50.9 ps
+     - 35.8 to 39.5 ps
+   * - ``cervia_slice``, ``clk``
+     - 183.9 to 229.3 ps
+     - 133.0 to 163.6 ps
+     - 103.9 to 128.4 ps
+
+Inside the block the slice's scan ports now keep 500 ps outside in mode func
+(the top's 400 ps and 100 ps for its wire), so that the budgets of a chain
+that passes from a slice to the top's pin add up. Nothing changes at the
+block's own pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cervia_slice``
+     - ``cervia_top``
+   * - standard cells placed, spare cells aside
+     - 41,229
+     - 10,739
+   * - SLVT share of cells
+     - 4.3%
+     - 8.1%
+   * - hold buffers, share of cell area
+     - 2.0%
+     - 1.2%
+   * - worst data transition (limit 90 ps)
+     - 82.8 ps
+     - 69.2 ps
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels of the grade carry spare cells for metal-only fixes, in clusters
+of 16 abutted cells: a TIELOx1, two NAND2xp5, two NOR2xp33, two AOI22xp5,
+two OAI22xp5, an XOR2xp5, two INVx1, an INVx2, a BUFx2 and two DFFHQNx1
+(plain flops without scan). The slice has 28 clusters (448 cells, 43.7 um2)
+and the top 8 (128 cells, 12.5 um2), each about 1% of the level's routed
+cell area. The clusters are spread evenly over the standard-cell area at
+least 6 um (slice) or 5 um (top) from every macro, so none stands in a
+channel between macros or in the rows beside one. Each level's
+build/g11/LEVEL/spares.rpt lists the place of every cluster, and its cells are
+named ``spare_N_K``, cluster N and cell K in the order above.
+
+Every input of a cluster's cells is tied to the cluster's TIELOx1 through the
+net ``spare_N_low``, and every output is open. A metal-only fix takes the
+cells of the nearest cluster: it cuts the tied inputs off ``spare_N_low``,
+wires them and the chosen outputs into the logic to be changed, reroutes
+only the changed nets on the existing layers, and leaves the unused cells of
+the cluster tied. A spare flop's clock input then goes to a leaf net of the
+``clk`` tree near the cluster. The cells are fixed and marked don't-touch, so
+no repair took them, and the sign-off's structure, equivalence and timing
+checks pass with them in place.
+
 Open items
 ----------
 
 Release 1.0 is signed off at ``cervia_slice`` and ``cervia_top`` of
-stepping A and at ``cervia_slice`` of stepping B. The top of stepping B is
+stepping A and at ``cervia_slice`` of stepping B. Both levels of the 1.1 GHz
+grade give SIGNOFF PASS (run record Speed grade 1.1, sign-off). The top of stepping B is
 not, because the sign-off's frozen check cannot judge a layout that equals
 its start, and a check of the project's stands in for it. Stepping B's hold
 uncertainty and transition limit are held by its constraints rather than by

@@ -1086,3 +1086,10 @@ channels between macros, which are 12 and 10 um wide, and out of the rows
 beside the macros. Their inputs are tied, their outputs are open, and they are
 fixed and marked don't-touch, so that no repair takes them. They are layout
 cells, not logic, and count toward no size.
+
+The grade's configurations include limits of their own, locked like release
+1.0's: the period of 909 ps, 10 ps of hold uncertainty in both modes, 90 ps
+of data transition, a longest ``set_max_delay`` of 909 ps, 1.0% of static
+drop a level, 3 mW a SRAM, and release 1.0's die-area goals. The cells
+limits are read as for release 1.0 (Sign-off). The grade's port budgets
+stand in its configurations and constraints, as release 1.0's do.

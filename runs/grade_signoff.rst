@@ -102,6 +102,33 @@ Own checks
    check-xprop-netlist-g11  4018 cycles checked, 0 with an unknown control output
    equiv-cervia_slice_g11, equiv-cervia_top_g11  EQUIVALENT (exit 0)
 
+Spare cells
+-----------
+
+Each cluster is 16 abutted cells, 5.78 um long in one row (Cervia-RA plan,
+Spare cells). The lower left corner of each cluster, in um from the level's
+lower left corner, as the floorplan's report build/g11/LEVEL/spares.rpt gives
+it:
+
+.. code-block:: text
+
+   slice, 28 clusters
+    (2.6, 2.4) (22.7, 2.4) (42.7, 2.4) (69.7, 2.4) (123.7, 2.4) (141.6, 2.4)
+    (102.7, 3.5) (85.6, 13.5) (36.7, 16.5) (60.6, 16.5) (120.6, 19.4)
+    (4.6, 20.5) (22.7, 23.5) (52.2, 27.5) (77.1, 28.6) (141.6, 31.6)
+    (102.1, 33.5) (127.0, 35.6) (2.6, 38.6) (38.7, 43.5) (67.7, 44.5)
+    (83.6, 49.4) (27.3, 52.6) (53.7, 52.6) (102.7, 52.6) (127.0, 52.6)
+    (141.6, 52.6) (80.7, 72.6)
+
+   top, 8 clusters
+    (2.6, 43.5) (486.6, 113.4) (310.7, 116.6) (574.7, 116.6) (46.7, 130.4)
+    (144.7, 130.4) (398.7, 130.4) (661.7, 130.4)
+
+The slice's clusters lie in the south band, one of them in the rows under the row memory,
+at least 6 um from every macro. The top's stand in the north strip above the
+slices, and one in the west zone between the record FIFO and the repair
+table. No sign-off check raised an item on them.
+
 Not run or not checked: the DRC deck ran on the sign-off's sample of windows;
 ASAP7 has no LVS deck, so only the metal was traced; no parent design read
 the grade's hand-off views.

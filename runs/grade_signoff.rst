@@ -124,10 +124,10 @@ it:
     (2.6, 43.5) (486.6, 113.4) (310.7, 116.6) (574.7, 116.6) (46.7, 130.4)
     (144.7, 130.4) (398.7, 130.4) (661.7, 130.4)
 
-The slice's clusters lie in the south band, one of them in the rows under the row memory,
-at least 6 um from every macro. The top's stand in the north strip above the
-slices, and one in the west zone between the record FIFO and the repair
-table. No sign-off check raised an item on them.
+The slice's clusters lie in the south band, one of them in the rows under
+the row memory, each at least 6 um from every macro. The top's stand in the
+north strip above the slices, and one in the west zone between the record
+FIFO and the repair table. No sign-off check raised an item on them.
 
 Not run or not checked: the DRC deck ran on the sign-off's sample of windows;
 ASAP7 has no LVS deck, so only the metal was traced; no parent design read

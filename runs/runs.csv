@@ -60,3 +60,5 @@ grade_first_layouts_top,3_place,75.8,0.0,-12.7,,,1238
 grade_first_layouts_top,6_route,44.2,0.0,6.8,0,0,1251
 grade_signoff_slice,signoff,44.8,0.0,8.9,0,0,4751
 grade_signoff_top,signoff,39.8,0.0,7.2,0,0,1256
+sixth_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
+sixth_whole_signoff_top_g11,signoff,39.8,0.0,7.2,0,0,1256

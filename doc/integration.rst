@@ -15,7 +15,9 @@ Deliverables
 ``make`` builds both levels of both steppings to GDS and writes the views
 below into build/handoff/STEPPING/LEVEL, with STEPPING ``a`` or ``b`` and
 LEVEL ``cervia_slice`` or ``cervia_top``. The 1.1 GHz grade's views go to
-build/handoff/g11/LEVEL (Speed grade 1.1). ``make handoff`` (or ``handoff-a``
+build/handoff/g11/LEVEL (Speed grade 1.1), and release 1.1 hands off those
+that ``make signoff`` wrote on a clean checkout of commit ae2c26b (run record
+Sixth whole sign-off from a clean checkout). ``make handoff`` (or ``handoff-a``
 and ``handoff-b`` for one stepping) builds only what the views need. Stepping
 A's views are taken from the routed database, and stepping B's from the
 database after its ECO. Release 1.0 hands off the views that ``make signoff``
@@ -519,7 +521,7 @@ layer, shape and place. The top's check also holds the mean clock arrival at
 its registers, which the port budgets count from, to within 10 ps of release
 1.0's at each corner, and the spread of those arrivals to 30 ps. The figures
 below come from the grade's sign-off run (run record Speed grade 1.1,
-sign-off).
+sign-off), and the whole run of release 1.1 gave the same.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-lassign $argv out_dir sdc_file
+lassign $argv out_dir sdc_file revision_dir
 
 source tools/synth_setup.tcl
 read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib
@@ -6,7 +6,15 @@ read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib
 set_reset_inputs {rst_n hresetn}
 
 # the slice is hardened on its own and comes in later as a layout view
-read_rtl -top cervia_top -blackbox cervia_slice [lsort [glob rtl/*.v]]
+# a revision's folder holds files that replace their namesakes in rtl/
+set rtl_files [lsort [glob rtl/*.v]]
+if {$revision_dir ne ""} {
+  set rtl_files [lmap file $rtl_files {
+    set replacement [file join $revision_dir [file tail $file]]
+    expr {[file exists $replacement] ? $replacement : $file}
+  }]
+}
+read_rtl -top cervia_top -blackbox cervia_slice $rtl_files
 
 # the constraints source the port budget procedures that lie beside the sign-off command
 read_sdc -read_dir /opt/signoff $sdc_file

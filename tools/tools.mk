@@ -40,6 +40,11 @@ GRADE_BUILD := $(BUILD)/g11
 G11_SLICE_SYNTH_DIR := $(GRADE_BUILD)/cervia_slice/synth
 G11_TOP_SYNTH_DIR := $(GRADE_BUILD)/cervia_top/synth
 
+# release 1.2, the grade's top revised by metal only, synthesizes rtl/ with
+# the files of rtl_m1/ in place of their namesakes
+M1_BUILD := $(BUILD)/g11_m1
+M1_TOP_SYNTH_DIR := $(M1_BUILD)/cervia_top/synth
+
 # folder and constraints of each build of the slice, which is built again
 # when its parameter changes
 define synth_slice
@@ -55,10 +60,10 @@ $(1)/cervia_slice.v: $(RTL_FILES) $(1)/parameters $(2) tools/synth_setup.tcl too
 endef
 
 define synth_top
-$(1)/cervia_top.v: $(RTL_FILES) $(2) tools/synth_setup.tcl tools/synth_cervia_top.tcl | $(KIT_LIBS)
+$(1)/cervia_top.v: $(RTL_FILES) $(if $(3),$(wildcard $(3)/*.v)) $(2) tools/synth_setup.tcl tools/synth_cervia_top.tcl | $(KIT_LIBS)
 	@mkdir -p $$(@D)
-	@sha256sum $(RTL_FILES) > $$(@D)/rtl.sha256
-	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_top.tcl $$(@D) $(2) 2> $$(@D)/synth.log \
+	@sha256sum $(RTL_FILES) $(if $(3),$(wildcard $(3)/*.v)) > $$(@D)/rtl.sha256
+	LIB_DIR=$(LIB_DIR) $(SYNTH) tools/synth_cervia_top.tcl $$(@D) $(2) $(3) 2> $$(@D)/synth.log \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h "\[FLOW-040\]" $$(@D)/synth.log
 endef
@@ -67,11 +72,13 @@ $(eval $(call synth_slice,$(SLICE_SYNTH_DIR),constraints/cervia_slice_func.sdc))
 $(eval $(call synth_top,$(TOP_SYNTH_DIR),constraints/cervia_top_func.sdc))
 $(eval $(call synth_slice,$(G11_SLICE_SYNTH_DIR),constraints/cervia_slice_g11_func.sdc))
 $(eval $(call synth_top,$(G11_TOP_SYNTH_DIR),constraints/cervia_top_g11_func.sdc))
+$(eval $(call synth_top,$(M1_TOP_SYNTH_DIR),constraints/cervia_top_g11_func.sdc,rtl_m1))
 
 synth-cervia_slice: $(SLICE_SYNTH_DIR)/cervia_slice.v
 synth-cervia_top: $(TOP_SYNTH_DIR)/cervia_top.v
 synth-cervia_slice_g11: $(G11_SLICE_SYNTH_DIR)/cervia_slice.v
 synth-cervia_top_g11: $(G11_TOP_SYNTH_DIR)/cervia_top.v
+synth-cervia_top_g11_m1: $(M1_TOP_SYNTH_DIR)/cervia_top.v
 synth: synth-cervia_slice synth-cervia_top synth-cervia_slice_g11 synth-cervia_top_g11
 
 # equivalence of each synthesized level with its rtl
@@ -94,7 +101,8 @@ equiv-cervia_top_g11: $(G11_TOP_SYNTH_DIR)/cervia_top.v
 tools-parameters:
 
 .PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top equiv-cervia_slice-placed \
-  synth-cervia_slice_g11 synth-cervia_top_g11 equiv-cervia_slice_g11 equiv-cervia_top_g11 tools-parameters
+  synth-cervia_slice_g11 synth-cervia_top_g11 equiv-cervia_slice_g11 equiv-cervia_top_g11 tools-parameters \
+  synth-cervia_top_g11_m1
 
 # leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL :=

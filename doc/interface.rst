@@ -256,18 +256,41 @@ Top registers
    * - 0x130
      - ``IRQ_ENABLE``
      - RW
-     - [0] solver done, [1] solver error
+     - [0] solver done, [1] solver error, [2] repair budget exceeded (from
+       release 1.2)
    * - 0x134
      - ``IRQ_STATUS``
      - RW1C
-     - [0] solver done, [1] solver error (slice error or table full)
+     - [0] solver done, [1] solver error (slice error or table full), [2]
+       repair budget exceeded (from release 1.2)
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in
 both. Reset values are zero except where stated. A write to a read-only
 register ends with ERROR. ``SOLVER_STATUS[1]`` clears when the next command
 starts, and bits 3 to 5 and ``NOT_PLACED`` at the start of each pass. The
 budget bits are recomputed at the end of each pass of their kind, against
-``SPARE`` at that time.
+``SPARE`` at that time; the other kind's bits keep the value of its last pass.
+
+Reserved bits of the top's registers are ignored on writes and read as 0.
+``SOLVER_CMD`` has no reserved bits: a value other than 1, 2 or 4 ends with
+ERROR.
+
+Repair budget interrupt (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``IRQ_STATUS[2]`` is set at the end of a row pass that leaves any of
+``SOLVER_STATUS[11:8]`` set, and at the end of a column pass that leaves any
+of ``SOLVER_STATUS[15:12]`` set, in the cycle in which ``IRQ_STATUS[0]`` is
+set. Only the bits of the kind of the pass that ended count. A table clear
+never sets it, nor does a pass stopped by a slice error. As for bits 0 and 1,
+an event and a write of 1 to the bit in the same cycle leave it set. The
+enable resets to 0.
+
+Releases 1.0 and 1.1 have neither bit: bit 2 of both registers reads 0 there
+and writes to it are ignored. Software tells the revisions apart by writing 1
+to ``IRQ_ENABLE[2]`` and reading it back; ``TOP_ID`` is the same on all
+three. Every other register, port and cycle behaviour is the same on all
+three releases.
 
 Repair table
 ~~~~~~~~~~~~
@@ -330,6 +353,9 @@ A ``cfg_err`` from a slice stops the pass at once: the slice number and
 ``SOLVER_STATUS[3]`` are recorded, the holds already set are released, and
 ``IRQ_STATUS[1]`` is set. At the end of every pass and every table clear,
 ``SOLVER_STATUS[1]`` and ``IRQ_STATUS[0]`` are set, and the busy bit clears.
+A pass stopped by a slice error ends like any other pass: ``USED_K`` of its
+kind holds the repairs counted before the stop (0 for the slices not yet
+read), and the budget bits of its kind are recomputed from those counts.
 
 A table clear writes zero to the 256 entries, sets ``NEXT_FREE`` to 0 and
 clears ``SOLVER_STATUS[6]``. It does not touch the slices. While the solver is

@@ -430,8 +430,14 @@ class Slice:
         return result
 
 
+# interrupt bits by release
+IRQ_BITS = {"1.0": 0x3, "1.1": 0x3, "1.2": 0x7}
+
+
 class Cervia:
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        self.release = release
+        self.irq_bits = IRQ_BITS[release]
         self.slices = [Slice(k) for k in range(4)]
         self.spare = 0
         self.band = 0
@@ -488,19 +494,22 @@ class Cervia:
         self.irq_status |= 2
 
     def solve(self, kind):
-        """One pass; returns the list of (index or None, entry) in the order found."""
+        """One pass; returns the list of (index or None, entry) in the order found, or None if a slice stopped it."""
         if self.table is None:
             raise ValueError("solver pass on a table that was never cleared")
         self.not_placed = 0
         self.slice_error = None
+        found = []
+        counts = [0] * 4
+
+        # a refused hold stops the pass before any slice is read
         for k, s in enumerate(self.slices):
             if s.ctrl or s.sweeping or s.clearing:
                 self.slice_error = k
                 self.irq_status |= 2
-                self.finish()
+                self.end_pass(kind, counts)
                 return None
-        found = []
-        counts = [0] * 4
+
         for k, s in enumerate(self.slices):
             if kind == ROW_PASS:
                 for row in range(128):
@@ -517,6 +526,10 @@ class Cervia:
                             entry = (1 << 31) | (1 << 30) | (k << 28) | (self.band << 16) | (4 * word + i)
                             found.append((self.place(entry), entry))
                             counts[k] += 1
+        self.end_pass(kind, counts)
+        return found
+
+    def end_pass(self, kind, counts):
         for k in range(4):
             if kind == ROW_PASS:
                 self.used[k] = self.used[k] & 0xFFFF0000 | min(counts[k], 0xFFFF)
@@ -524,10 +537,13 @@ class Cervia:
                 self.used[k] = self.used[k] & 0xFFFF | min(counts[k], 0xFFFF) << 16
         if kind == ROW_PASS:
             self.row_over = sum(1 << k for k in range(4) if counts[k] > self.spare & 0xFF)
+            over = self.row_over
         else:
             self.column_over = sum(1 << k for k in range(4) if counts[k] > (self.spare >> 8) & 0xFF)
+            over = self.column_over
+        if over and self.slice_error is None and self.irq_bits & 4:
+            self.irq_status |= 4
         self.finish()
-        return found
 
     def solver_status(self):
         value = int(self.done) << 1
@@ -565,9 +581,9 @@ class Cervia:
         if USED_BASE <= addr < USED_BASE + 16:
             return True, self.used[(addr - USED_BASE) >> 2], MASK32
         if addr == IRQ_ENABLE:
-            return True, self.irq_enable, 3
+            return True, self.irq_enable, self.irq_bits
         if addr == IRQ_STATUS:
-            return True, self.irq_status, 3
+            return True, self.irq_status, self.irq_bits
         if TABLE_BASE <= addr < TABLE_BASE + 0x400:
             if self.table is None:
                 return True, 0, 0
@@ -602,10 +618,10 @@ class Cervia:
             self.band = data & 0xFF
             return True
         if addr == IRQ_ENABLE:
-            self.irq_enable = data & 3
+            self.irq_enable = data & self.irq_bits
             return True
         if addr == IRQ_STATUS:
-            self.irq_status &= ~data & 3
+            self.irq_status &= ~data & self.irq_bits
             return True
         if TABLE_BASE <= addr < TABLE_BASE + 0x400:
             if self.table is None:

@@ -178,6 +178,10 @@ include handoff.mk
 
 include grade.mk
 
+include revision.mk
+
 include checks.mk
+
+include revision_checks.mk
 
 .DEFAULT_GOAL := all

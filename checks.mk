@@ -105,11 +105,12 @@ FLAT_INPUTS ?= $(SIGNOFF_OUT)
 CORNER_SS := slow
 CORNER_FF := fast
 
-# mode, corner, constraints, report name, and the configurations' suffix (empty
-# for stepping a, _b for stepping b)
+# mode, corner, constraints, report name, the configurations' suffix (empty
+# for stepping a, _b for stepping b), and the slice's where it differs
 flat_timing = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(CORNER_$(2)) MODE=$(1) SDC=$(3) REPORT=$(CHECK_DIR)/$(4).rpt \
   TOP_NETLIST=$(FLAT_INPUTS)/cervia_top$(5)/layout/final.v TOP_SPEF=$(FLAT_INPUTS)/cervia_top$(5)/parasitics/$(2).spef \
-  SLICE_NETLIST=$(FLAT_INPUTS)/cervia_slice$(5)/layout/final.v SLICE_SPEF=$(FLAT_INPUTS)/cervia_slice$(5)/parasitics/$(2).spef \
+  SLICE_NETLIST=$(FLAT_INPUTS)/cervia_slice$(or $(6),$(5))/layout/final.v \
+  SLICE_SPEF=$(FLAT_INPUTS)/cervia_slice$(or $(6),$(5))/parasitics/$(2).spef \
   $(PNR) checks/flat_timing.tcl
 
 # mode, corner, stepping b's suffix of targets, configurations and constraints
@@ -262,20 +263,22 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 	  --new-arrivals tests/cases/arrivals_late.txt,^FAIL mean clock arrival clk at fast)
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals
+  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure
 # is listed at the end.
 # An ECO adds its configurations and layouts by ECO_SIGNOFF_CONFIGS and ECO_SIGNOFF_GDS.
-SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS) $(GRADE_SIGNOFF_CONFIGS)
-SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS) $(GRADE_SIGNOFF_GDS)
+SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS) $(GRADE_SIGNOFF_CONFIGS) $(REVISION_SIGNOFF_CONFIGS)
+SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS) $(GRADE_SIGNOFF_GDS) \
+  $(REVISION_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
   check-frozen-top-b check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
-  check-flat-timing-g11 check-grade-targets
+  check-flat-timing-g11 check-grade-targets $(REVISION_CHECKS)
 
 signoff:
-	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(CHECK_DIR) $(HANDOFF) \
+	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) \
+	  $(CHECK_DIR) $(HANDOFF) \
 	  $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
 	@mkdir -p $(CHECK_DIR)
 	@$(MAKE) --no-print-directory -k signoff-levels $(SIGNOFF_CHECKS) handoff 2>&1 | tee $(CHECK_DIR)/signoff.log; \

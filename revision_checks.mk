@@ -1,0 +1,81 @@
+# release 1.2's bench cases: each passes on the revision's RTL and fails on
+# release 1.1's, which has no repair budget interrupt
+M1_CASES := budget_passes budget_irq
+M1_TOP_RTL := $(call design_files,designs/cervia_top_g11_m1.json)
+G11_TOP_RTL := $(call design_files,designs/cervia_top_g11.json)
+
+# a run passes when the bench's last line is BENCH PASS; rtl files, case
+bench_case = $(call simulate,cervia_tb,$(1) tb/cells/kit_cells.v $(TOP_MACRO_MODELS) tb/cervia_tb.sv +test=$(2)) 2>&1 \
+  | awk '{ print; last = $$0 } END { exit last != "BENCH PASS" }'
+
+define m1_case_targets
+check-case-m1-$(1):
+	$$(call run_check,$$@,$$(call bench_case,$(M1_TOP_RTL),$(1)),^BENCH)
+
+bad-case-m1-on-1.1-$(1):
+	$$(call run_bad_case,$$@,$$(call bench_case,$(G11_TOP_RTL),$(1)),^BENCH FAIL)
+
+.PHONY: check-case-m1-$(1) bad-case-m1-on-1.1-$(1)
+endef
+$(foreach case,$(M1_CASES),$(eval $(call m1_case_targets,$(case))))
+
+# the same cases on the routed netlists: release 1.1's top must fail them and
+# the revision laid on every layer must pass them
+G11_LAYOUT_NETLISTS := $(DIR_cervia_top_g11)/6_route.v $(DIR_cervia_slice_g11)/6_route.v
+A1_LAYOUT_NETLISTS := $(DIR_cervia_top_g11_a1)/7_patch.v $(DIR_cervia_slice_g11)/6_route.v
+
+define m1_netlist_targets
+check-case-a1-netlist-$(1): $(A1_LAYOUT_NETLISTS) $(CELL_MODELS)
+	$$(call run_check,$$@,$$(call bench_case,$(CELL_MODELS) $(A1_LAYOUT_NETLISTS),$(1)),^BENCH)
+
+bad-case-m1-on-1.1-netlist-$(1): $(G11_LAYOUT_NETLISTS) $(CELL_MODELS)
+	$$(call run_bad_case,$$@,$$(call bench_case,$(CELL_MODELS) $(G11_LAYOUT_NETLISTS),$(1)),^BENCH FAIL)
+
+.PHONY: check-case-a1-netlist-$(1) bad-case-m1-on-1.1-netlist-$(1)
+endef
+$(foreach case,$(M1_CASES),$(eval $(call m1_netlist_targets,$(case))))
+
+check-cases-m1: $(addprefix check-case-m1-,$(M1_CASES)) $(addprefix check-case-a1-netlist-,$(M1_CASES))
+bad-cases-m1-on-1.1: $(addprefix bad-case-m1-on-1.1-,$(M1_CASES)) $(addprefix bad-case-m1-on-1.1-netlist-,$(M1_CASES))
+
+.PHONY: check-cases-m1 bad-cases-m1-on-1.1
+
+# the revision on every layer gets the grade's own checks
+SDC_cervia_top_g11_a1 := $(SDC_cervia_top_g11)
+A1_NETLIST := $(DIR_cervia_top_g11_a1)/7_patch.v
+
+define flat_a1_target
+check-flat_g11_a1-$(1)-$(2):
+	$$(call run_check,$$@,$$(call flat_timing,$(1),$(2),constraints/cervia_top_g11_$(1).sdc,$$@,_g11_a1,_g11),^flat timing|^FAIL)
+.PHONY: check-flat_g11_a1-$(1)-$(2)
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_a1_target,$(mode),$(corner)))))
+check-flat-timing-a1: check-flat_g11_a1-func-SS check-flat_g11_a1-func-FF check-flat_g11_a1-shift-SS check-flat_g11_a1-shift-FF
+
+# the two new flops have no scan twin and stay off the chains
+check-scan-a1: $(A1_NETLIST) $(SCAN_SLICE_G11) $(CELL_MODELS)
+	$(call run_check,$@,python3 checks/scan_shift.py --top cervia_top --chains 20 --netlist $(A1_NETLIST) $(SCAN_SLICE_G11) \
+	  --models $(CELL_MODELS) $(TOP_MACRO_MODELS) --work $(CHECK_DIR)/scan_top_a1 --verilate "$(VERILATE)",^(ok|FAIL) |scan_shift)
+
+check-latency-netlist-a1: $(A1_NETLIST) $(SCAN_SLICE_G11) $(CELL_MODELS)
+	$(call run_check,$@,$(call simulate,latency_bench,$(CELL_MODELS) $(TOP_MACRO_MODELS) $(A1_NETLIST) $(SCAN_SLICE_G11) checks/latency.sv),FIGURE)
+
+check-xprop-netlist-a1: $(A1_NETLIST) $(SCAN_SLICE_G11) $(CELL_MODELS)
+	$(call run_check,$@,$(call simulate,xprop_top_bench,$(CELL_MODELS) $(TOP_MACRO_MODELS) $(A1_NETLIST) $(SCAN_SLICE_G11) checks/xprop_top.sv),cycles checked)
+
+# drop-in: release 1.0's outline and pins, and its mean clock arrivals
+$(CHECK_DIR)/insertion_cervia_top_g11_a1.txt: $(DIR_cervia_top_g11_a1)/7_patch.odb checks/insertion_delay.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for corner in $(INSERTION_CORNERS); do \
+	  LEVEL=cervia_top CONFIG=cervia_top_g11_a1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_cervia_top_g11_a1) STAGE=7_patch \
+	    CORNER=$$corner SDC_FILE=$(SDC_cervia_top_g11_a1) REPORT=$@ \
+	    $(PNR) checks/insertion_delay.tcl > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; rm -f $@; exit 1; }; \
+	done
+
+check-drop-in-top-a1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt
+	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
+	  --new $(DIR_cervia_top_g11_a1)/7_patch.def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt,^(ok|FAIL|die|drop_in))
+
+.PHONY: check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1

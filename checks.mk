@@ -263,7 +263,8 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 	  --new-arrivals tests/cases/arrivals_late.txt,^FAIL mean clock arrival clk at fast)
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare
+  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare \
+  bad-revision-mutants
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure

@@ -71,34 +71,30 @@ $(DIR_cervia_top_g11_a1)/cervia_top.gds: $(DIR_cervia_top_g11_a1)/7_patch.odb fl
 	  -rd design=cervia_top -rd layouts="$(LAYOUTS_cervia_top_g11)" -rd black_boxes='fake.*' -rd out=$@ \
 	  > $(DIR_cervia_top_g11_a1)/gds.log 2>&1 || { tail -20 $(DIR_cervia_top_g11_a1)/gds.log; exit 1; }
 
-# the whole top, and the patch's corner of it
+# the whole top, and each patch's cells and wires
 $(DIR_cervia_top_g11_a1)/7_patch.png: $(DIR_cervia_top_g11_a1)/7_patch.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DIR_cervia_top_g11_a1)/7_patch.def \
 	  MACRO_LEFS="$(MACRO_LEFS_cervia_top_g11)" IMAGE=$@ RESOLUTION=0.5 \
 	  openroad -exit -no_init flow/lib/picture.tcl > $@.log 2>&1
 
-$(DIR_cervia_top_g11_a1)/7_patch_zoom.png: $(DIR_cervia_top_g11_a1)/7_patch.odb flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DIR_cervia_top_g11_a1)/7_patch.def \
-	  MACRO_LEFS="$(MACRO_LEFS_cervia_top_g11)" IMAGE=$@ RESOLUTION=0.02 AREA="240 108 280 136" HIGHLIGHT="patch_* u_top_regs.irq_*\\[2\\]" \
-	  openroad -exit -no_init flow/lib/picture.tcl > $@.log 2>&1
-
-# the patch must stop on logic that no spare cell provides; its folder sits
-# where the settings find the grade's slice views
-BAD_PATCH_DIR := $(BUILD)/bad_patch/cervia_top
-bad-patch-no-spare: $(DIR_cervia_top_g11)/6_route.odb
-	@mkdir -p $(BAD_PATCH_DIR)
-	@cp $< $(BAD_PATCH_DIR)/6_route.odb
-	$(call run_bad_case,$@,LEVEL=cervia_top CONFIG=cervia_top_g11_m1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BAD_PATCH_DIR) \
-	  SDC_FILE=$(SDC_cervia_top_g11) PATCH_SETTINGS=tests/cases/patch_no_spare.tcl $(PNR) flow/lib/patch.tcl,^patch: no spare cell)
+# configuration, final stage, nets, lit cells, window (um)
+define patch_picture
+$(DIR_$(1))/patch.png: $(DIR_$(1))/$(2).odb flow/lib/patch_picture.py
+	klayout -zz -r flow/lib/patch_picture.py -rd def_file=$(DIR_$(1))/$(2).def -rd lefs="$(CELL_LEFS)" \
+	  -rd nets=$(3) -rd cells="$(4)" -rd window="$(5)" -rd out=$$@ > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+$(eval $(call patch_picture,cervia_top_g11_m1,7_route,$(DIR_cervia_top_g11_m1)/7_patch.nets,spare_0_* spare_4_* spare_6_*,130 100 420 140))
+$(eval $(call patch_picture,cervia_top_g11_a1,7_patch,$(DIR_cervia_top_g11_a1)/7_patch.nets,patch_* u_top_regs.irq_*[[]2[]]*,240 108 280 134))
 
 m1-patch: $(DIR_cervia_top_g11_m1)/7_patch.odb
 m1-route: $(DIR_cervia_top_g11_m1)/7_route.odb
 m1-gds: $(DIR_cervia_top_g11_m1)/cervia_top.gds
 a1-patch: $(DIR_cervia_top_g11_a1)/7_patch.odb
 a1-gds: $(DIR_cervia_top_g11_a1)/cervia_top.gds
-a1-picture: $(DIR_cervia_top_g11_a1)/7_patch.png $(DIR_cervia_top_g11_a1)/7_patch_zoom.png
+a1-picture: $(DIR_cervia_top_g11_a1)/7_patch.png $(DIR_cervia_top_g11_a1)/patch.png
+m1-picture: $(DIR_cervia_top_g11_m1)/patch.png
 
-.PHONY: m1-patch m1-route m1-gds a1-patch a1-gds a1-picture bad-patch-no-spare
+.PHONY: m1-patch m1-route m1-gds m1-picture a1-patch a1-gds a1-picture bad-patch-no-spare
 
 all: m1-gds a1-gds
 
@@ -107,4 +103,4 @@ REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top
 
 # the revision's own checks, whose rules follow the project's checks
 REVISION_CHECKS := check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1 \
-  check-cases-m1 bad-cases-m1-on-1.1
+  check-cases-m1 bad-cases-m1-on-1.1 check-revision-mutants

@@ -79,3 +79,17 @@ check-drop-in-top-a1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/inserti
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt,^(ok|FAIL|die|drop_in))
 
 .PHONY: check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1
+
+# mutants of the new logic, each caught by the revision's cases; a mutant
+# that changes nothing must survive
+revision_mutants = python3 checks/revision_mutants.py --design designs/cervia_top_g11_m1.json --mutants $(1) \
+  --bench tb/cells/kit_cells.v $(TOP_MACRO_MODELS) tb/cervia_tb.sv --cases $(M1_CASES) \
+  --simulate "$(SIM) --threads 4 --top cervia_tb" --work $(2)
+
+check-revision-mutants:
+	$(call run_check,$@,$(call revision_mutants,tests/cases/revision_mutants.txt,$(CHECK_DIR)/revision_mutants),^mutant|^revision_mutants|^FAIL)
+
+bad-revision-mutants:
+	$(call run_bad_case,$@,$(call revision_mutants,tests/cases/revision_mutants_equal.txt,$(CHECK_DIR)/bad/revision_mutants),SURVIVED)
+
+.PHONY: check-revision-mutants bad-revision-mutants

@@ -1505,6 +1505,17 @@ def budget_passes():
         c.swr(k, CTRL, 0, OKAY)
         c.poll(slice_addr(k, STATUS), 0x10, 0x10)
     assert model.row_over == 0 and model.column_over == 0 and model.used == [0] * 4
+
+    # a column pass over budget in slice 3 alone: five rows fail in group 12
+    _, tallies = fault_words([(row, 12) for row in range(80, 85)])
+    for word, value in tallies.items():
+        c.swr(3, TALLY_BASE + 2 * word, value & MASK32, OKAY)
+        c.swr(3, TALLY_BASE + 2 * word + 1, value >> 32, OKAY)
+    c.wr(IRQ_STATUS, 7)
+    c.wr(SPARE, 0x0004)
+    c.solve(COLUMN_PASS)
+    assert model.column_over == 0x8 and model.irq_status == 5
+    check_budget(c)
     return c
 
 

@@ -402,6 +402,9 @@ puts $record "cells: [llength [dict get $changes added]] added, [llength [dict g
   [llength [dict get $changes resized]] resized, [llength [dict get $changes moved]] moved"
 puts $record "nets routed again: [llength $touched]: [lsort $touched]"
 close $record
+set channel [open $build_dir/7_patch.nets w]
+puts $channel [join [lsort $touched] \n]
+close $channel
 puts "patch: wires of [destroy_wires $touched] of [llength $touched] touched nets destroyed"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/7_patch.drc.rpt -droute_end_iter 64 -verbose 0

@@ -14,6 +14,15 @@ work=$(realpath $build/$level)
 lib_dir=$(realpath ${LIB_DIR:-$build/kit/lib})
 mkdir -p $work/equiv
 
+# a revision's folder (REVISION) holds files that replace their namesakes in rtl/
+rtl_files=""
+for file in rtl/*.v; do
+  if [ -n "${REVISION:-}" ] && [ -f "$REVISION/$(basename $file)" ]; then
+    file=$REVISION/$(basename $file)
+  fi
+  rtl_files="$rtl_files $file"
+done
+
 # the reference is read from rtl/ now, so it must be the rtl that was synthesized
 if ! sha256sum --check --quiet $work/synth/rtl.sha256 > /dev/null 2>&1; then
   echo "equiv.sh: rtl/ differs from what $level was synthesized from" >&2
@@ -74,7 +83,7 @@ fi
 
 ${SYNTH:-gatesyn} ref --top $level $design_words $lib_words $port_words \
   -o $work/equiv/ref.v --findings $work/equiv/findings.txt \
-  rtl/*.v 2> $work/equiv/ref.log
+  $rtl_files 2> $work/equiv/ref.log
 
 # where the rtl leaves a value open, an x of the reference may take any value
 golden_x=free

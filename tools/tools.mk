@@ -98,11 +98,24 @@ equiv-cervia_slice_g11: $(G11_SLICE_SYNTH_DIR)/cervia_slice.v
 equiv-cervia_top_g11: $(G11_TOP_SYNTH_DIR)/cervia_top.v
 	BUILD=$(GRADE_BUILD) LIB_DIR=$(LIB_DIR) SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
 
+# release 1.2's synthesis and its two routed netlists, each against the
+# revision's rtl
+equiv-cervia_top_g11_m1: $(M1_TOP_SYNTH_DIR)/cervia_top.v
+	BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
+
+equiv-cervia_top_g11_m1-routed: $(M1_TOP_SYNTH_DIR)/cervia_top.v $(M1_BUILD)/cervia_top/7_route.v
+	NETLIST=$(M1_BUILD)/cervia_top/7_route.v BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" \
+	  EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
+
+equiv-cervia_top_g11_a1-routed: $(M1_TOP_SYNTH_DIR)/cervia_top.v $(BUILD)/g11_a1/cervia_top/7_patch.v
+	NETLIST=$(BUILD)/g11_a1/cervia_top/7_patch.v BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" \
+	  EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
+
 tools-parameters:
 
 .PHONY: kit-libs synth synth-cervia_slice synth-cervia_top equiv-cervia_slice equiv-cervia_top equiv-cervia_slice-placed \
   synth-cervia_slice_g11 synth-cervia_top_g11 equiv-cervia_slice_g11 equiv-cervia_top_g11 tools-parameters \
-  synth-cervia_top_g11_m1
+  synth-cervia_top_g11_m1 equiv-cervia_top_g11_m1 equiv-cervia_top_g11_m1-routed equiv-cervia_top_g11_a1-routed
 
 # leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL :=

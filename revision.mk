@@ -103,4 +103,6 @@ REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top
 
 # the revision's own checks, whose rules follow the project's checks
 REVISION_CHECKS := check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1 \
-  check-cases-m1 bad-cases-m1-on-1.1 check-revision-mutants
+  check-drop-in-top-m1 check-cases-m1 bad-cases-m1-on-1.1 check-revision-mutants equiv-cervia_top_g11_m1 \
+  equiv-cervia_top_g11_m1-routed \
+  equiv-cervia_top_g11_a1-routed

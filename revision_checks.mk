@@ -93,3 +93,20 @@ bad-revision-mutants:
 	$(call run_bad_case,$@,$(call revision_mutants,tests/cases/revision_mutants_equal.txt,$(CHECK_DIR)/bad/revision_mutants),SURVIVED)
 
 .PHONY: check-revision-mutants bad-revision-mutants
+
+# the metal-only revision's mean clock arrival against release 1.0's
+$(CHECK_DIR)/insertion_cervia_top_g11_m1.txt: $(DIR_cervia_top_g11_m1)/7_route.odb checks/insertion_delay.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for corner in $(INSERTION_CORNERS); do \
+	  LEVEL=cervia_top CONFIG=cervia_top_g11_m1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_cervia_top_g11_m1) STAGE=7_route \
+	    CORNER=$$corner SDC_FILE=$(SDC_cervia_top_g11) REPORT=$@ \
+	    $(PNR) checks/insertion_delay.tcl > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; rm -f $@; exit 1; }; \
+	done
+
+check-drop-in-top-m1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11_m1.txt
+	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
+	  --new $(DIR_cervia_top_g11_m1)/7_route.def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_m1.txt,^(ok|FAIL|die|drop_in))
+
+.PHONY: check-drop-in-top-m1

@@ -179,37 +179,13 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave decodes a transfer from HTRANS[1] alone"
 
-# Cells, places and the base layers stay as released; the spare cells that
-# the patch uses are the only cells that change. M6 and M7, with the vias
-# down to M5, are chosen before the patch as the masks that it keeps.
+# Cells, places and the base layers stay as released; the patch only rewires
+# spare cells, and its two spare flops become sinks of the clock tree. M6 and
+# M7, with the vias down to M5, are chosen before the patch as the masks that
+# it keeps.
 [frozen]
 start = "build/g11/cervia_top/6_route.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7"]
-except = [
-  "spare_0_1",
-  "spare_0_2",
-  "spare_0_3",
-  "spare_0_4",
-  "spare_0_5",
-  "spare_0_6",
-  "spare_0_7",
-  "spare_0_8",
-  "spare_0_9",
-  "spare_0_10",
-  "spare_0_11",
-  "spare_0_14",
-  "spare_0_15",
-  "spare_4_1",
-  "spare_4_2",
-  "spare_4_3",
-  "spare_4_4",
-  "spare_4_6",
-  "spare_4_7",
-  "spare_4_8",
-  "spare_4_9",
-  "spare_6_1",
-  "spare_6_2",
-  "spare_6_3",
-]
-reason = "release 1.2's patch rewires 24 spare cells of clusters 0, 4 and 6 (the mapping in its patch record), and its two spare flops join a clk leaf"
+except = ["spare_0_14", "spare_0_15"]
+reason = "release 1.2's patch rewires 24 spare cells of clusters 0, 4 and 6 (the mapping in its patch record), which keep their masters and places; its two spare flops join a clk leaf"

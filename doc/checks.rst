@@ -58,6 +58,26 @@ in tests/cases on which it must fail.
      - the checks of the same names above, on the grade
      - the grade's final and synthesized netlists, its sign-off's netlists
        and parasitics, and its constraints
+   * - ``check-cases-m1``, ``bad-cases-m1-on-1.1``
+     - release 1.2's own bench cases (``budget_passes``, ``budget_irq``)
+       pass on the revision, and each fails on release 1.1, which lacks the
+       bit
+     - the revision's RTL and its routed netlist on new cells; release 1.1's
+       RTL and routed netlist, each with the grade's slices
+   * - ``check-revision-mutants``
+     - each of 18 edits of the revision's new logic (tests/cases/
+       revision_mutants.txt) makes one of those cases fail, except one
+       listed with the reason why no case can catch it, which must survive
+     - the revision's RTL, one edit a run
+   * - ``check-scan-a1``, ``check-latency-netlist-a1``,
+       ``check-xprop-netlist-a1``, ``check-flat-timing-a1``,
+       ``check-drop-in-top-a1``, ``check-drop-in-top-m1``
+     - the grade's checks of the same names, on release 1.2
+     - the routed netlist and database of each revision, with the grade's
+       slices
+   * - ``bad-patch-no-spare``
+     - the patch stops with a message on a gate that no spare cell provides
+     - release 1.1's routed top and a patch with an XNOR2 gate
    * - ``check-survivors``
      - the mutants that survive the sign-off's draw change no output of
        their units under the port rules (Surviving mutants)
@@ -106,22 +126,26 @@ on both levels, the slice through global placement (``make ci-flow``), the
 equivalence of that placed netlist with the RTL, the early sign-off run of
 each level (the placed slice, the synthesized top, and the grade's
 synthesized netlists), and the checks of unknowns,
-latency and scan shift on the placed slice. A failing check stays in the run
+latency and scan shift on the placed slice. For release 1.2 it synthesizes
+the revision, proves it equal to its RTL, runs its early check and its cases
+on its RTL and on release 1.1's, and its mutants. A failing check stays in the run
 and fails it, unless signoff/pending lists it.
 
 Sign-off
 --------
 
 ``make signoff`` deletes both levels' builds, rebuilds them to GDS with the
-stepping B ECO and the 1.1 GHz grade, runs the sign-off command on the slice
-and then the top of stepping A, of stepping B and of the grade, and then
-every check above, flat timing for each. It goes on past failures and lists
+stepping B ECO, the 1.1 GHz grade and both revisions of release 1.2, runs the
+sign-off command on the slice and then the top of stepping A, of stepping B
+and of the grade, and on both revisions, and then every check above, flat
+timing for each. It goes on past failures and lists
 them at the end. The stepping B and grade configurations and layouts join the
 run through ``ECO_SIGNOFF_CONFIGS``, ``ECO_SIGNOFF_GDS``,
-``GRADE_SIGNOFF_CONFIGS`` and ``GRADE_SIGNOFF_GDS``, which their make
-includes set. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
+``GRADE_SIGNOFF_CONFIGS``, ``GRADE_SIGNOFF_GDS``, ``REVISION_SIGNOFF_CONFIGS``
+and ``REVISION_SIGNOFF_GDS``, which their make includes set, and release
+1.2's checks through ``REVISION_CHECKS``. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
 configuration's figures to runs/signoff.csv. The design is signed off when
-all six configurations give SIGNOFF PASS and every check passes.
+all eight configurations give SIGNOFF PASS and every check passes.
 
 Surviving mutants
 -----------------

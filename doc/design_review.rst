@@ -8,7 +8,11 @@ come from the first review, and rows R2-1 to R2-6 from the second, which read
 the fixed plan. Row M-1 comes from the sign-off's mutant check of the frozen
 RTL. Rows G-1 to G-5 come from the review of the 1.1 GHz speed grade's plan
 (Cervia-RA plan, Speed grade 1.1), which read it against the requirements and
-release 1.0's records.
+release 1.0's records. Rows MR-1 to MR-5 come from the review of the plan of
+release 1.2, the metal-only revision of the grade's top (Cervia-RA plan,
+Release 1.2), where they were numbered M-1 to M-5; it read the plan against
+the requirements, the interface, the top's RTL, the locked bench cases and
+the grade's records.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +253,73 @@ release 1.0's records.
      - Release 1.0's layouts rebuild byte for byte after the grade's flow
        changes (run record Speed grade 1.1, first layouts), and its
        configurations keep their verdicts in the whole run.
+   * - MR-1
+     - The other kind's budget bits stay set from its last pass, and a table
+       clear also raises the done pulse. Logic that sees only the done pulse
+       and ``SOLVER_STATUS`` sets the new bit again after a column pass
+       within budget and after every table clear.
+     - high
+     - The bit is set from the budget bits of the kind of the pass that
+       ended, taken from the solver's own state (``column_mode``,
+       ``clearing``), never from a ``SOLVER_CMD`` write.
+     - Case ``budget_passes``: row pass over budget then column pass within,
+       column over then row within, a table clear after an over-budget pass,
+       and pass commands refused while a pass runs.
+   * - MR-2
+     - A pass stopped by a slice error: the RTL recomputes the budget bits of
+       its kind from the counts found before the stop, the reference model
+       kept the old bits. A rule that reads those bits would differ between
+       model and RTL.
+     - high
+     - A stopped pass never sets the new bit. The interface states the
+       budget bits and ``USED_K`` after a stopped pass as the RTL computes
+       them, and the model follows; the ten locked cases are written byte for
+       byte. A weakness of releases 1.0 and 1.1's specification and model.
+     - Case ``budget_passes``: a row pass and a column pass stopped by a
+       slice error, ``SOLVER_STATUS`` and ``USED_K`` read under the full
+       mask.
+   * - MR-3
+     - Synthesis and equivalence read every file in rtl/, so a revision file
+       there changes what releases 1.0 and 1.1 synthesize.
+     - high
+     - rtl/ stays as released. The revision's solver, top and register files
+       stand in rtl_m1/, read only by the revision's synthesis, simulation
+       and equivalence.
+     - Release 1.0's and 1.1's netlists and layouts rebuilt byte for byte
+       after the change, and their configurations keep their verdicts in the
+       whole run (run record Release 1.2).
+   * - MR-4
+     - Several dozen cells copied from a new synthesis against 104 spare
+       logic cells in 8 clusters 88 to 167 um apart; at the slow corner a
+       BUFx2 drives about 66 um within 90 ps, a NAND2xp5 about 20 um.
+     - high
+     - The patch is the logical difference: 22 gates and 2 flops on nets
+       traced from the released registers, mapped by cell type, and each net
+       estimated against the transition limit before routing.
+     - Patch record: 41 of 49 nets out of reach on the spares, because the
+       budget-bit flops stand 50 um and more from the nearest cluster. The
+       metal-only revision stays open; the same patch on new cells is
+       ``cervia_top_g11_a1`` (run record Release 1.2).
+   * - MR-5
+     - The router moves neighbouring nets and clock trunks even when they
+       are fixed, and the frozen check keeps whole layers only. Layers chosen
+       after the patch would pass whatever moved.
+     - high
+     - M6, M7, V5 and V6 are chosen before the patch. The patch's nets are
+       routed on M1 to M5 in a scratch DEF where every other net is special,
+       and spliced into the patched DEF; the start is release 1.1's routed
+       DEF.
+     - The frozen check of ``cervia_top_g11_m1``: cells added, removed,
+       resized and moved, nets rerouted, the kept layers, and the insertion
+       delay against release 1.0's.
+
+
+The lesser points of that review went into the plan as well. The new term
+enters the D input of the interrupt register that the synchronizer reads
+(the patch drives that pin, and both equivalence checks prove it). A spare
+flop's clock comes from a leaf of the top's ``clk`` tree other than the
+slices' drops, and hold is read again. The revision's cases belong to its
+own design description. The interface states the reserved-bit rule of the
+top's registers. Spare cells are picked by master name, not by their place in
+a cluster. The plan's remark that ``SPARE`` and ``BAND`` sit behind a clock
+gate did not match the RTL and was mended.

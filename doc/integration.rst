@@ -599,15 +599,18 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels of the grade carry spare cells for metal-only fixes, in clusters
-of 16 abutted cells: a TIELOx1, two NAND2xp5, two NOR2xp33, two AOI22xp5,
-two OAI22xp5, an XOR2xp5, two INVx1, an INVx2, a BUFx2 and two DFFHQNx1
-(plain flops without scan). The slice has 28 clusters (448 cells, 43.7 um2)
+of 16 abutted cells, in this order from west to east: a TIELOx1, two
+NAND2xp5, two NOR2xp33, two INVx1, an INVx2, two AOI22xp5, two OAI22xp5, an
+XOR2xp5, a BUFx2 and two DFFHQNx1 (plain flops without scan). The slice has
+28 clusters (448 cells, 43.7 um2)
 and the top 8 (128 cells, 12.5 um2), each about 1% of the level's routed
 cell area. The clusters are spread evenly over the standard-cell area at
 least 6 um (slice) or 5 um (top) from every macro, so none stands in a
 channel between macros or in the rows beside one. Each level's
 build/g11/LEVEL/spares.rpt lists the place of every cluster, and its cells are
-named ``spare_N_K``, cluster N and cell K in the order above.
+named ``spare_N_K``, cluster N and cell K in the order above (K = 0 is the
+TIELOx1, 14 and 15 are the flops). Pick a spare by its master, since the
+order is the placement script's.
 
 Every input of a cluster's cells is tied to the cluster's TIELOx1 through the
 net ``spare_N_low``, and every output is open. A metal-only fix takes the
@@ -618,6 +621,34 @@ the cluster tied. A spare flop's clock input then goes to a leaf net of the
 ``clk`` tree near the cluster. The cells are fixed and marked don't-touch, so
 no repair took them, and the sign-off's structure, equivalence and timing
 checks pass with them in place.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]``, repair budget
+exceeded, to the grade's top. Software tells the revisions apart by writing
+1 to ``IRQ_ENABLE[2]`` and reading it back: releases 1.0 and 1.1 read 0
+there, release 1.2 reads 1. ``TOP_ID`` and every other register, port and
+cycle behaviour are those of release 1.1, and the ten locked bench cases pass
+on the revision unchanged.
+
+The revision was planned as metal only on the top's spare cells
+(``cervia_top_g11_m1``), and that form is not released: the spare cells stand
+too far from the logic that they must tap to meet the 90 ps transition limit
+(Cervia-RA plan, Release 1.2). Its layout shows what the change costs in
+metal: it keeps M6, M7, V5 and V6, the base layers and every cell and place
+of release 1.1, and changes M1 to M5 and V1 to V4 on the patch's nets only,
+but it misses timing and transitions by far. Nothing of it is handed off.
+
+The same logic on new cells is ``cervia_top_g11_a1``, which changes every
+layer and so needs a full mask set. It keeps the outline, every pin, every
+placed cell of release 1.1 and its clock tree, adds 24 cells beside the
+solver and the top's registers, and reroutes the 51 nets that the patch
+touches and two neighbouring nets that the router moved with them. Its two new flops sit on existing leaves of the ``clk`` tree
+and are not on a scan chain, which hold the top's 1,350 scan flops as in
+release 1.1. Scan thus neither controls nor observes the two new bits, nor
+the synchronizer stages as before. Its views are the grade's slice
+views and release 1.1's top views with the two new register bits inside.
 
 Open items
 ----------

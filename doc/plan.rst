@@ -545,10 +545,13 @@ Clock gates are ICG cells with a test enable, behind the ``clock_gate``
 wrapper. They gate:
 
 - the descramble maps (``LANE_MAP``, ``ADDR_MAP``),
-- the region registers and the top's threshold registers (``SPARE``,
-  ``BAND``),
+- each slice's region registers, capture enable, and configuration request
+  and holding registers,
 - the payload of idle coalescing entries, while the valid bits stay on the
   free clock.
+
+The top's registers (``SPARE``, ``BAND`` and the interrupt registers among
+them) are flops with an enable on the free clock.
 
 A gate in front of registers with a reset value is enabled by the write
 strobe or the reset, so that those registers take their reset value. The test
@@ -1093,3 +1096,79 @@ of data transition, a longest ``set_max_delay`` of 909 ps, 1.0% of static
 drop a level, 3 mW a SRAM, and release 1.0's die-area goals. The cells
 limits are read as for release 1.0 (Sign-off). The grade's port budgets
 stand in its configurations and constraints, as release 1.0's do.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the repair-budget interrupt (``IRQ_ENABLE[2]`` and
+``IRQ_STATUS[2]``, Cervia-RA interface, Repair budget interrupt) to the
+grade's top, as a late change of release 1.1's routed layout. Its planned
+form is a metal-only revision on the top's spare cells, configuration
+``cervia_top_g11_m1``: no cell is added, removed, moved, resized or
+reoriented, and only metal and via layers change. The slice is the grade's
+and is not touched.
+
+The revision's RTL stands in rtl_m1/ (the solver, the top and its
+registers), whose files replace their namesakes in rtl/ for the revision's
+synthesis, simulation and equivalence alone. The solver exports the kind of
+its last command, and the registers set the new bit from the done event, the
+pass's kind and the budget bits of that kind, unless the pass stopped on a
+slice error. The two new bits are laid on flops without reset or scan, so
+they take the synchronous clear that every top register uses, and stay off
+the scan chains.
+
+Patch
+~~~~~
+
+The patch is the logical difference between release 1.1's netlist and the
+revision's, written by hand against the released netlist and checked by the
+equivalence of the patched layout with the revision's RTL. It taps 24
+existing nets, each traced from a register of the released netlist (the
+solver's ``done_event``, ``clearing``, ``slice_failed``, ``column_mode`` and
+budget bits, and the register block's write and select decodes, reset and
+read path), and adds 22 gates and 2 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - cells
+   * - budget bits of each kind, reduced and selected by ``column_mode``
+     - 4 NAND2, 2 NOR2, INV, AOI22
+   * - end of a pass that neither cleared the table nor stopped
+     - NAND2, NOR2
+   * - ``IRQ_STATUS[2]``: set, write-1 clear, synchronous reset
+     - INV, NAND2, INV, AOI22, NOR2, DFF
+   * - ``IRQ_ENABLE[2]``: write, synchronous reset
+     - OAI22, DFF
+   * - ``irq``: the new term into the interrupt register's D input
+     - NOR2, AOI22, INV
+   * - bit 2 of the read data of both registers
+     - OAI22, INV, AOI22
+
+Each gate is placed where its nets pull it and mapped onto the nearest free
+spare cell of its type. Before routing, every net that the patch makes or
+loads is estimated from the placement at the slow corner against the 90 ps
+transition limit. The masks to keep are chosen before the patch: M6, M7 and
+the vias V5 and V6. Taps and clock leaves with wires there are refused. The
+patch's nets are routed on M1 to M5 in a scratch DEF in which every other
+signal net is a special net with its wires as special wires, and their
+wiring is spliced into the patched DEF, so that no other net moves.
+
+The spare cells do not reach. The budget-bit flops (SDFHx1 and SDFHx2) stand
+50 um and more from the nearest cluster (cluster 0, 13 logic cells), whose
+cells hold only half of the patch, and the rest go to clusters 4 and 6, 110
+to 150 um away. An SDFHx1 drives about 27 um of wire within 90 ps at the slow
+corner, a NAND2xp5 about 18 um. Of the patch's 49 nets, 41 miss the limit
+before routing, whichever mapping was tried (run record Release 1.2). The
+metal-only revision is laid out all the same, so that the sign-off measures
+what the miss costs, and it stays open.
+
+The same patch on new cells beside its logic is configuration
+``cervia_top_g11_a1``. Its 24 cells are placed where their nets pull them and
+legalized with every other cell locked, the fillers are taken out and put
+back, and the nets that the patch touches are routed again (the router moved
+two neighbouring nets as well). It changes
+the base layers, so it is a full mask set, not a metal-only revision. It
+keeps every placed cell, the clock tree, the pins and the outline of release
+1.1, and the grade's limits hold for it.

@@ -10,7 +10,7 @@ PATCH_INPUTS := $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/patch.tcl $(REPORT) $(S
 
 # configuration, settings besides the metal-only revision's
 define patch_stage
-$(DIR_$(1))/7_patch.sum: $(DIR_cervia_top_g11)/6_route.odb FORCE
+$(DIR_$(1))/7_patch.sum: $(DIR_cervia_top_g11)/6_route.odb $(2) FORCE
 	$$(call update_sum,$(PATCH_INPUTS) $(2))
 
 $(DIR_$(1))/7_patch.odb: $(DIR_$(1))/7_patch.sum
@@ -98,8 +98,10 @@ m1-picture: $(DIR_cervia_top_g11_m1)/patch.png
 
 all: m1-gds a1-gds
 
+# both read the revision's synthesized netlist as their equivalence reference
 REVISION_SIGNOFF_CONFIGS := cervia_top_g11_m1 cervia_top_g11_a1
-REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top_g11_a1)/cervia_top.gds
+REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top_g11_a1)/cervia_top.gds \
+  $(M1_TOP_SYNTH_DIR)/cervia_top.v
 
 # the revision's own checks, whose rules follow the project's checks
 REVISION_CHECKS := check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1 \

@@ -139,7 +139,7 @@ routing, the project's own bound for new cells:
    [INFO DRT-0199]   Number of violations = 0.
    wns_ps 44.2
    hold_ps 6.8
-   worst_slew_slack_ps 14.4
+   worst_slew_slack_ps 14.9
 
 The router's incremental pass also moved two neighbouring nets (``_02466_``
 and ``net1115``), so 53 nets differ from release 1.1's DEF. On every layer

@@ -643,18 +643,23 @@ but it misses timing and transitions by far. Nothing of it is handed off.
 The same logic on new cells is ``cervia_top_g11_a1``, which changes every
 layer and so needs a full mask set. It keeps the outline, every pin, every
 placed cell of release 1.1 and its clock tree, adds 24 cells beside the
-solver and the top's registers, and reroutes the 51 nets that the patch
-touches and two neighbouring nets that the router moved with them. Its two new flops sit on existing leaves of the ``clk`` tree
-and are not on a scan chain, which hold the top's 1,350 scan flops as in
-release 1.1. Scan thus neither controls nor observes the two new bits, nor
-the synchronizer stages as before. Its views are the grade's slice
-views and release 1.1's top views with the two new register bits inside.
+solver and the top's registers, and reroutes the 50 nets that the patch
+touches and two neighbouring nets that the router moved with them. Its two
+new flops sit on existing leaves of the ``clk`` tree and are not on a scan
+chain, which hold the top's 1,350 scan flops as in release 1.1. Scan thus
+neither controls nor observes the two new bits, nor the synchronizer stages
+as before. No hand-off views are written for it: its outline, pins and port
+timing are those of release 1.1's top, whose views stand.
 
 Open items
 ----------
 
-Release 1.0 is signed off at ``cervia_slice`` and ``cervia_top`` of
-stepping A and at ``cervia_slice`` of stepping B. Both levels of the 1.1 GHz
+Release 1.2 in its metal-only form (``cervia_top_g11_m1``) gives SIGNOFF
+OPEN on electrical and slack, both from the patch's long nets to the spare
+clusters, and is not handed off; its logic on new cells
+(``cervia_top_g11_a1``) gives SIGNOFF PASS. Release 1.0 is signed off at
+``cervia_slice`` and ``cervia_top`` of stepping A and at ``cervia_slice`` of
+stepping B. Both levels of the 1.1 GHz
 grade give SIGNOFF PASS (run record Speed grade 1.1, sign-off). The top of stepping B is
 not, because the sign-off's frozen check cannot judge a layout that equals
 its start, and a check of the project's stands in for it. Stepping B's hold

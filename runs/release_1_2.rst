@@ -135,14 +135,14 @@ routing, the project's own bound for new cells:
 
    reach: 0 of 50 nets over 75 ps at the slow corner
    cells: 24 added, 0 removed, 0 resized, 0 moved
-   nets routed again: 51
+   nets routed again: 50
    [INFO DRT-0199]   Number of violations = 0.
    wns_ps 44.2
    hold_ps 6.8
    worst_slew_slack_ps 14.9
 
 The router's incremental pass also moved two neighbouring nets (``_02466_``
-and ``net1115``), so 53 nets differ from release 1.1's DEF. On every layer
+and ``net1115``), so 52 nets differ from release 1.1's DEF. On every layer
 that is allowed; a metal-only patch holds the other nets as special nets for
 that reason.
 
@@ -171,3 +171,101 @@ alone, so ``budget_passes`` gained one. Dropping the slice-error term
 survives by reasoning: a slice refuses only the hold write, before any word
 is read, so a stopped pass always leaves its kind's budget bits at 0. It is
 listed in the mutant list with that reason and has no proof.
+
+Whole sign-off
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit 48e94e8 with an empty build folder, from 06:28 to 09:54, 206 minutes (8 threads;
+CI ran beside it for its first 15 minutes). An earlier start on ef92533 was
+stopped after 20 minutes: the metal-only patch's input sum read its list of
+nets on kept layers before any rule had made it, so no configuration was
+signed off; 48e94e8 mends that and also makes the revisions' synthesized
+reference a prerequisite of the sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS cervia_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_slice_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_slice_g11: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cervia_top_b (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cervia_top_g11: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cervia_top_g11_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN cervia_top_g11_m1 (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+   failed:
+   nothing
+
+The metal-only revision's open items, from its report:
+
+.. code-block:: text
+
+   slew/func/SS fail 140 pins over; worst spare_4_9/B1 1.315 ns (at most 0.09), spare_6_3/Y 1.297 ns (at most 0.09)
+   capacitance/func/SS fail 2 pins over; worst spare_6_3/Y 28.46 fF (at most 23.04), spare_6_1/Y 27.25 fF (at most 23.04)
+   setup/func/SS fail -1.51 ns (at least 0), u_solver.clearing$_DFFE_PP_/QN to spare_0_14/D; 3 of 3954 endpoints miss, by 2.153 ns in all
+   frozen: ports, placement, base_layers, pins, pin_order, outline, clock_tree, layer/V5, layer/M6, layer/V6, layer/M7: 0 changes
+
+Release 1.0's and 1.1's layouts and netlists came out byte for byte as in
+release 1.1's whole run (routed DEFs of both levels of stepping A, the ECO
+DEFs of stepping B, the grade's routed DEFs, and the four synthesized
+netlists, compared file by file), and their rows of runs/signoff.csv were
+rewritten unchanged. Both revisions' DEFs equal those of the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.1 top
+     - metal only (m1)
+     - new cells (a1)
+   * - setup slack, SS
+     - +39.8 ps
+     - -1,510.0 ps
+     - +39.8 ps
+   * - hold slack, FF
+     - +7.2 ps
+     - +7.2 ps
+     - +7.2 ps
+   * - worst data transition, SS
+     - 69.2 ps
+     - 1,315 ps (140 pins over 90 ps)
+     - 72.1 ps
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+     - 24, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 52
+     - 52
+   * - IR drop
+     - 0.81%
+     - 0.81%
+     - 0.81%
+   * - utilization
+     - 74.7%
+     - 74.7%
+     - 74.7%
+
+The revision's own checks in the same run:
+
+.. code-block:: text
+
+   check-flat_g11_a1-func-SS    worst setup u_slice0/u_coalesce.entry_valid[7] to merge_update[166], slack 42.3 ps
+   check-flat_g11_a1-func-FF    worst hold ahb_haddr[17] to u_ahb_slave.bridge_address[15], slack 7.0 ps
+   check-scan-a1                scan_shift: pass, 20 chains of cervia_top
+   check-latency-netlist-a1     FIGURE pf_latency_cycles 5
+   check-xprop-netlist-a1       4018 cycles checked, 0 with an unknown control output
+   check-drop-in-top-a1         clk -2.6, +0.5, +2.9 ps; hclk -6.6, -4.1, -2.5 ps (slow, typical, fast); drop_in: pass
+   check-drop-in-top-m1         clk -2.0, +0.9, +3.2 ps; hclk -6.4, -4.0, -2.4 ps; drop_in: pass
+   check-cases-m1               BENCH PASS on the revision's RTL and on a1's routed netlist
+   bad-cases-m1-on-1.1          BENCH FAIL (4 and 10 failed checks) on release 1.1's RTL and routed netlist
+   check-revision-mutants       revision_mutants: 17 of 18 caught, 1 listed as uncatchable
+   equiv-cervia_top_g11_m1, -m1-routed, -a1-routed   Verdict: EQUIVALENT (exit 0)
+
+Not run: ``signoff run --release`` on either revision. The metal-only one
+cannot pass it while its items are open.

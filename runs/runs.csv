@@ -64,3 +64,5 @@ sixth_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
 sixth_whole_signoff_top_g11,signoff,39.8,0.0,7.2,0,0,1256
 release_1_2_m1,7_route,-1636.1,-2374.0,6.8,,0,1251
 release_1_2_a1,7_patch,44.2,0.0,6.8,,0,1254
+seventh_whole_signoff_top_g11_m1,signoff,-1510.0,-2153.0,7.2,0,0,1256
+seventh_whole_signoff_top_g11_a1,signoff,39.8,0.0,7.2,0,0,1258

@@ -209,7 +209,9 @@ Release 1.0's and 1.1's layouts and netlists came out byte for byte as in
 release 1.1's whole run (routed DEFs of both levels of stepping A, the ECO
 DEFs of stepping B, the grade's routed DEFs, and the four synthesized
 netlists, compared file by file), and their rows of runs/signoff.csv were
-rewritten unchanged. Both revisions' DEFs equal those of the runs above.
+rewritten unchanged. Every hand-off view equals release 1.1's run's but the
+GDS files, which differ in their bytes; their geometry was not compared in
+this run. Both revisions' DEFs equal those of the runs above.
 
 .. list-table::
    :header-rows: 1

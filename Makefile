@@ -182,6 +182,8 @@ include revision.mk
 
 include checks.mk
 
+include checks_gds.mk
+
 include revision_checks.mk
 
 .DEFAULT_GOAL := all

@@ -264,7 +264,7 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
   bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare \
-  bad-revision-mutants
+  bad-revision-mutants bad-gds-moved-shape
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure
@@ -275,7 +275,7 @@ SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia
   $(REVISION_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
   check-frozen-top-b check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
-  check-flat-timing-g11 check-grade-targets $(REVISION_CHECKS)
+  check-flat-timing-g11 check-grade-targets check-gds-released $(REVISION_CHECKS)
 
 signoff:
 	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) \

@@ -42,6 +42,10 @@ for cell in stream.each_cell():
         print(f"error: {cell.name} is placed nowhere")
         errors += 1
 
-stream.write(out)
+# no dates in the stream, so the same layout always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+stream.write(out, save)
 print(f"wrote {out}, {stream.cells()} cells")
 sys.exit(1 if errors else 0)

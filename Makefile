@@ -186,4 +186,6 @@ include checks_gds.mk
 
 include revision_checks.mk
 
+include spares.mk
+
 .DEFAULT_GOAL := all

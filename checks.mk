@@ -264,7 +264,7 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
   bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare \
-  bad-revision-mutants bad-gds-moved-shape
+  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure
@@ -278,7 +278,7 @@ SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-f
   check-flat-timing-g11 check-grade-targets check-gds-released $(REVISION_CHECKS)
 
 signoff:
-	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) \
+	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) $(dir $(DIR_cervia_top_g11_a1_logic)) \
 	  $(CHECK_DIR) $(HANDOFF) \
 	  $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
 	@mkdir -p $(CHECK_DIR)

@@ -24,7 +24,8 @@ $(DIR_$(1))/7_patch.odb: $(DIR_$(1))/7_patch.sum
 	@grep -h "^reach\|^cells" $(DIR_$(1))/7_patch.record
 endef
 $(eval $(call patch_stage,cervia_top_g11_m1,$(DIR_cervia_top_g11_m1)/layered.txt))
-$(eval $(call patch_stage,cervia_top_g11_a1,flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11_a1/patch.tcl))
+$(eval $(call patch_stage,cervia_top_g11_a1,flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11_a1/patch.tcl \
+  flow/lib/spare_plan.tcl $(DIR_cervia_top_g11_a1)/spare_plan.txt))
 
 # the nets on the layers that the metal-only patch keeps
 $(DIR_cervia_top_g11_m1)/layered.txt: $(DIR_cervia_top_g11)/6_route.odb flow/lib/hold_nets.py flow/cervia_top_g11_m1/setup.tcl
@@ -107,4 +108,4 @@ REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top
 REVISION_CHECKS := check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1 \
   check-drop-in-top-m1 check-cases-m1 bad-cases-m1-on-1.1 check-revision-mutants equiv-cervia_top_g11_m1 \
   equiv-cervia_top_g11_m1-routed \
-  equiv-cervia_top_g11_a1-routed
+  equiv-cervia_top_g11_a1-routed check-spare-reach-a1 record-spare-reach-slice

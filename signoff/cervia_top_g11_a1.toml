@@ -1,4 +1,4 @@
-include = "signoff/cervia_top_g11.limits.toml"
+include = "signoff/cervia_top_g11_a1.limits.toml"
 design = "designs/cervia_top_g11_a1.json"
 
 # release 1.2 laid on new cells beside release 1.1's routed top, every layer
@@ -179,9 +179,10 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave decodes a transfer from HTRANS[1] alone"
 
 # Release 1.1's cells and places stay; the patch adds 24 cells and the two new
-# flops on clk leaves of the top, and routes only the nets that it touches.
+# flops on clk leaves of the top, and the reach plan adds its clusters, each
+# with one flop (index 12) whose clock pin is tied off until a change uses it.
 [frozen]
 start = "build/g11/cervia_top/6_route.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_top_regs.irq_status[2]$_DFF_P_", "u_top_regs.irq_enable[2]$_DFFE_PP_"]
-reason = "release 1.2 adds IRQ_ENABLE[2] and IRQ_STATUS[2], two flops on existing leaves of the clk tree"
+except = ["u_top_regs.irq_status[2]$_DFF_P_", "u_top_regs.irq_enable[2]$_DFFE_PP_", "spare_*_12"]
+reason = "release 1.2 adds IRQ_ENABLE[2] and IRQ_STATUS[2], two flops on existing leaves of the clk tree, and the spare flops of the reach plan's clusters (spare_N_12, N from 8), which the check counts as clock-tree cells"

@@ -239,6 +239,89 @@ dict for {gate description} $gates {
   }
 }
 
+# A tap whose driver lies beyond patch_tap_reach_um of a gate that reads it
+# takes a free spare buffer beside the driver, and hops on strong spare
+# buffers every patch_hop_reach_um towards the gate, so that no tap loads its
+# register with the whole wire.
+set buffer_nets {}
+if {$patch_cells eq "spares" && [info exists patch_tap_reach_um]} {
+  proc take_spare {masters x y} {
+    set best ""
+    set best_distance inf
+    foreach inst $::free {
+      if {[[$inst getMaster] getName] ni $masters} {
+        continue
+      }
+      lassign [center [lindex [$inst getITerms] 0]] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      stop "no spare buffer left near $x $y"
+    }
+    set ::free [lsearch -all -inline -not -exact $::free $best]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal]} {
+        set tie [$iterm getNet]
+        $tie setDoNotTouch 0
+        $iterm disconnect
+        $tie setDoNotTouch 1
+      }
+    }
+    return $best
+  }
+  dict for {tap net} $tap_nets {
+    set readers {}
+    dict for {gate description} $gates {
+      if {$tap in [lindex $description 1]} {
+        lappend readers [center [lindex [[dict get $gate_cells $gate] getITerms] 0]]
+      }
+    }
+    lassign [dict get $places $tap] x y
+    set far {}
+    set far_distance 0.0
+    foreach reader $readers {
+      set distance [expr {abs([lindex $reader 0] - $x) + abs([lindex $reader 1] - $y)}]
+      if {$distance > $far_distance} {
+        set far $reader
+        set far_distance $distance
+      }
+    }
+    if {$far_distance <= $patch_tap_reach_um} {
+      continue
+    }
+    set masters [dict get $patch_masters BUF]
+    set hop 0
+    lappend buffer_nets [$net getName]
+    while {1} {
+      set buffer [take_spare $masters $x $y]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block patch_${tap}_hop$hop]
+      [$buffer findITerm Y] connect $net
+      $buffer setDoNotTouch 1
+      lappend buffer_nets [$net getName]
+      lassign [center [$buffer findITerm A]] x y
+      puts $record [format "buffer %-16s %-22s %-22s at %7.2f %7.2f, %6.1f um from its far reader" $tap \
+        [$buffer getName] [[$buffer getMaster] getName] $x $y \
+        [expr {abs([lindex $far 0] - $x) + abs([lindex $far 1] - $y)}]]
+      set remaining [expr {abs([lindex $far 0] - $x) + abs([lindex $far 1] - $y)}]
+      if {$remaining <= $patch_hop_reach_um} {
+        break
+      }
+      set step [expr {0.9 * $patch_hop_reach_um / $remaining}]
+      set x [expr {$x + $step * ([lindex $far 0] - $x)}]
+      set y [expr {$y + $step * ([lindex $far 1] - $y)}]
+      set masters [dict get $patch_masters HOP]
+      incr hop
+    }
+    dict set tap_nets $tap $net
+  }
+}
+
 # nets with wires on the layers that a metal-only patch keeps, which it may
 # not route again
 set layered {}
@@ -325,7 +408,7 @@ puts $record "clock leaves: [lsort -unique $clock_nets]"
 # Reach: each net that the patch made or loaded, with wires estimated from
 # the placement, against the transition limit at the slow corner
 set patch_nets [lsort -unique [concat [lmap net [dict values $gate_nets] {$net getName}] \
-  [lmap net [dict values $tap_nets] {$net getName}] $clock_nets]]
+  [lmap net [dict values $tap_nets] {$net getName}] $clock_nets $buffer_nets]]
 if {$patch_cells eq "new"} {
   set changes [cell_changes $start_cells [cell_state]]
   legalize_near $start_cells $changes 20.0 1.0
@@ -393,7 +476,11 @@ if {$patch_cells eq "spares"} {
   exit 0
 }
 
-# every layer: the new cells' nets routed again, then fill
+# every layer: spare clusters of a reach plan, the new cells' nets routed
+# again, then fill
+if {[info exists spare_plan_file] && ![info exists ::env(PATCH_WITHOUT_SPARES)]} {
+  source flow/lib/spare_plan.tcl
+}
 check_placement -verbose
 check_macros_in_place $start_macros
 set changes [cell_changes $start_cells [cell_state]]

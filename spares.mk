@@ -1,0 +1,74 @@
+# The top's spare cells placed by reach: the plan of release 1.2's full mask
+# set, made from a query of release 1.1's routed top, and the reach check on
+# routed tops and on the slice.
+SPARE_LIBS := $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,RVT LVT SLVT, \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_2*.lib*)))
+spare_masters = $(addsuffix _ASAP7_75t_R,TIELOx1 $(shell sed -n 's/^set spare_plan_$(1) {\(.*\)}/\1/p' flow/cervia_top_g11_a1/setup.tcl))
+SPARE_REACH = python3 flow/lib/spare_reach.py
+SPARE_QUERY_INPUTS := $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/spare_query.tcl
+
+# a query of a laid-out level: rows, cells and nets with their loads and slews
+# $(1) level, $(2) configuration, $(3) build folder, $(4) stage, $(5) constraints
+define spare_query
+$(3)/$(4).spares.tsv: $(3)/$(4).odb $(SPARE_QUERY_INPUTS)
+	@echo "$(2) spare query $(4)"
+	@LEVEL=$(1) CONFIG=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(3) SDC_FILE=$(5) STAGE=$(4) QUERY_OUT=$$@.tmp \
+	  $(PNR) flow/lib/spare_query.tcl > $(3)/$(4).spares.log 2>&1 || { tail -20 $(3)/$(4).spares.log; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(eval $(call spare_query,cervia_top,cervia_top_g11,$(DIR_cervia_top_g11),6_route,$(SDC_cervia_top_g11)))
+$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1),7_patch,$(SDC_cervia_top_g11)))
+$(eval $(call spare_query,cervia_slice,cervia_slice_g11,$(DIR_cervia_slice_g11),6_route,$(SDC_cervia_slice_g11)))
+
+# The plan is made on the revision's logic as laid out without spares, so
+# that the nets that the interrupt taps are planned at their final load.
+DIR_cervia_top_g11_a1_logic := $(BUILD)/g11_a1_logic/cervia_top
+$(DIR_cervia_top_g11_a1_logic)/7_patch.sum: $(DIR_cervia_top_g11)/6_route.odb FORCE
+	$(call update_sum,$(PATCH_INPUTS) flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11_a1/patch.tcl)
+
+$(DIR_cervia_top_g11_a1_logic)/7_patch.odb: $(DIR_cervia_top_g11_a1_logic)/7_patch.sum
+	@echo "cervia_top_g11_a1 7_patch without spares"
+	@cp $(DIR_cervia_top_g11)/6_route.odb $(@D)/6_route.odb
+	@PATCH_WITHOUT_SPARES=1 LEVEL=cervia_top CONFIG=cervia_top_g11_a1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(@D) \
+	  SDC_FILE=$(SDC_cervia_top_g11) $(PNR) flow/lib/patch.tcl > $(@D)/7_patch.log 2>&1 \
+	  || { grep -h "^STOP\|^reach" $(@D)/7_patch.record; tail -5 $(@D)/7_patch.log; exit 1; }
+$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1_logic),7_patch,$(SDC_cervia_top_g11)))
+
+# the plan: clusters numbered on from release 1.1's eight
+$(DIR_cervia_top_g11_a1)/spare_plan.txt: $(DIR_cervia_top_g11_a1_logic)/7_patch.spares.tsv flow/lib/spare_reach.py \
+  flow/cervia_top_g11_a1/setup.tcl
+	@mkdir -p $(@D)
+	@echo "cervia_top_g11_a1 spare plan"
+	@$(SPARE_REACH) plan --query $< --liberty $(SPARE_LIBS) --masters $(call spare_masters,cluster) \
+	  --tap-masters $(call spare_masters,tap) --hop-masters $(call spare_masters,hop) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --first 8 --out $@.tmp > $(@D)/spare_plan.log 2>&1 \
+	  || { tail -20 $(@D)/spare_plan.log; exit 1; }
+	@tail -1 $(@D)/spare_plan.log
+	@mv $@.tmp $@
+
+spare-plan: $(DIR_cervia_top_g11_a1)/spare_plan.txt
+
+# release 1.2's top must pass; release 1.1's fails at the budget-bit flops and
+# at the hold buffer's net4512; the slice's result is recorded, not judged
+SPARE_CHECK = $(SPARE_REACH) check --liberty $(SPARE_LIBS) --released-clusters 0 1 2 3 4 5 6 7
+
+check-spare-reach-a1: $(DIR_cervia_top_g11_a1)/7_patch.spares.tsv
+	$(call run_check,$@,$(SPARE_CHECK) --query $<,^spare reach|^cover)
+
+bad-spare-reach-1.1: bad-spare-reach-1.1-budget bad-spare-reach-1.1-hold
+
+bad-spare-reach-1.1-budget: $(DIR_cervia_top_g11)/6_route.spares.tsv
+	$(call run_bad_case,$@,$(SPARE_CHECK) --query $<,^MISS .*u_solver.(row|column)_over)
+
+bad-spare-reach-1.1-hold: $(DIR_cervia_top_g11)/6_route.spares.tsv
+	$(call run_bad_case,$@,$(SPARE_CHECK) --query $<,^MISS .* net4512 .rebuffer)
+
+record-spare-reach-slice: $(DIR_cervia_slice_g11)/6_route.spares.tsv
+	@mkdir -p $(CHECK_DIR)
+	@echo "$@"
+	@$(SPARE_REACH) check --liberty $(SPARE_LIBS) --query $< > $(CHECK_DIR)/$@.log 2>&1; \
+	  grep -q "^spare reach: \(PASS\|FAIL\)" $(CHECK_DIR)/$@.log || { tail -20 $(CHECK_DIR)/$@.log; echo "$@: FAIL"; exit 1; }
+	@grep -h -E "^spare reach|^cover" $(CHECK_DIR)/$@.log
+
+.PHONY: spare-plan check-spare-reach-a1 bad-spare-reach-1.1 bad-spare-reach-1.1-budget bad-spare-reach-1.1-hold \
+  record-spare-reach-slice

@@ -188,4 +188,6 @@ include revision_checks.mk
 
 include spares.mk
 
+include trials.mk
+
 .DEFAULT_GOAL := all

@@ -239,10 +239,10 @@ dict for {gate description} $gates {
   }
 }
 
-# A tap whose driver lies beyond patch_tap_reach_um of a gate that reads it
-# takes a free spare buffer beside the driver, and hops on strong spare
-# buffers every patch_hop_reach_um towards the gate, so that no tap loads its
-# register with the whole wire.
+# A tap or gate output whose driver lies beyond patch_tap_reach_um of a cell
+# that reads it takes a free spare buffer beside the driver, and hops on
+# strong spare buffers every patch_hop_reach_um towards the far reader, so
+# that no weak driver carries the whole wire.
 set buffer_nets {}
 if {$patch_cells eq "spares" && [info exists patch_tap_reach_um]} {
   proc take_spare {masters x y} {
@@ -274,14 +274,8 @@ if {$patch_cells eq "spares" && [info exists patch_tap_reach_um]} {
     }
     return $best
   }
-  dict for {tap net} $tap_nets {
-    set readers {}
-    dict for {gate description} $gates {
-      if {$tap in [lindex $description 1]} {
-        lappend readers [center [lindex [[dict get $gate_cells $gate] getITerms] 0]]
-      }
-    }
-    lassign [dict get $places $tap] x y
+
+  proc buffer_far {name net x y readers} {
     set far {}
     set far_distance 0.0
     foreach reader $readers {
@@ -291,34 +285,56 @@ if {$patch_cells eq "spares" && [info exists patch_tap_reach_um]} {
         set far_distance $distance
       }
     }
-    if {$far_distance <= $patch_tap_reach_um} {
-      continue
+    if {$far_distance <= $::patch_tap_reach_um} {
+      return $net
     }
-    set masters [dict get $patch_masters BUF]
+    set masters [dict get $::patch_masters BUF]
     set hop 0
-    lappend buffer_nets [$net getName]
+    lappend ::buffer_nets [$net getName]
     while {1} {
       set buffer [take_spare $masters $x $y]
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block patch_${tap}_hop$hop]
+      set net [odb::dbNet_create $::block patch_${name}_hop$hop]
       [$buffer findITerm Y] connect $net
       $buffer setDoNotTouch 1
-      lappend buffer_nets [$net getName]
+      lappend ::buffer_nets [$net getName]
       lassign [center [$buffer findITerm A]] x y
-      puts $record [format "buffer %-16s %-22s %-22s at %7.2f %7.2f, %6.1f um from its far reader" $tap \
-        [$buffer getName] [[$buffer getMaster] getName] $x $y \
-        [expr {abs([lindex $far 0] - $x) + abs([lindex $far 1] - $y)}]]
       set remaining [expr {abs([lindex $far 0] - $x) + abs([lindex $far 1] - $y)}]
-      if {$remaining <= $patch_hop_reach_um} {
-        break
+      puts $::record [format "buffer %-16s %-22s %-22s at %7.2f %7.2f, %6.1f um from its far reader" $name \
+        [$buffer getName] [[$buffer getMaster] getName] $x $y $remaining]
+      if {$remaining <= $::patch_hop_reach_um} {
+        return $net
       }
-      set step [expr {0.9 * $patch_hop_reach_um / $remaining}]
+      set step [expr {0.9 * $::patch_hop_reach_um / $remaining}]
       set x [expr {$x + $step * ([lindex $far 0] - $x)}]
       set y [expr {$y + $step * ([lindex $far 1] - $y)}]
-      set masters [dict get $patch_masters HOP]
+      set masters [dict get $::patch_masters HOP]
       incr hop
     }
-    dict set tap_nets $tap $net
+  }
+
+  proc readers_of {input} {
+    set readers {}
+    dict for {gate description} $::gates {
+      if {$input in [lindex $description 1]} {
+        lappend readers [center [lindex [[dict get $::gate_cells $gate] getITerms] 0]]
+      }
+    }
+    return $readers
+  }
+
+  dict for {tap net} $tap_nets {
+    dict set tap_nets $tap [buffer_far $tap $net {*}[dict get $places $tap] [readers_of $tap]]
+  }
+  dict for {gate net} $gate_nets {
+    set readers [readers_of $gate]
+    foreach {iterm driven} $drive_pins {
+      if {$driven eq $gate} {
+        lappend readers [center $iterm]
+      }
+    }
+    set cell [dict get $gate_cells $gate]
+    dict set gate_nets $gate [buffer_far $gate $net {*}[center [lindex [$cell getITerms] 0]] $readers]
   }
 }
 

@@ -264,7 +264,7 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
   bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare \
-  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1
+  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure

@@ -108,4 +108,4 @@ REVISION_SIGNOFF_GDS := $(DIR_cervia_top_g11_m1)/cervia_top.gds $(DIR_cervia_top
 REVISION_CHECKS := check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1 \
   check-drop-in-top-m1 check-cases-m1 bad-cases-m1-on-1.1 check-revision-mutants equiv-cervia_top_g11_m1 \
   equiv-cervia_top_g11_m1-routed \
-  equiv-cervia_top_g11_a1-routed check-spare-reach-a1 record-spare-reach-slice
+  equiv-cervia_top_g11_a1-routed check-spare-reach-a1 record-spare-reach-slice check-budget-proof

@@ -92,7 +92,16 @@ check-revision-mutants:
 bad-revision-mutants:
 	$(call run_bad_case,$@,$(call revision_mutants,tests/cases/revision_mutants_equal.txt,$(CHECK_DIR)/bad/revision_mutants),SURVIVED)
 
-.PHONY: check-revision-mutants bad-revision-mutants
+# The listed survivor, proved to change neither IRQ_STATUS nor the interrupt
+# with the slices' RTL in the proof, for clk_reset pulses of three cycles or
+# more; a two-cycle pulse stays unproved and the survivor stays listed.
+check-budget-proof:
+	$(call run_check,$@,sh checks/budget_proof.sh $(CHECK_DIR)/budget_proof,^(idle|budget|reach|inverted): |^budget proof)
+
+bad-budget-proof:
+	$(call run_bad_case,$@,sh checks/budget_proof.sh $(BAD_DIR)/budget_proof --bad,^budget proof: FAIL .counterexample)
+
+.PHONY: check-revision-mutants bad-revision-mutants check-budget-proof bad-budget-proof
 
 # the metal-only revision's mean clock arrival against release 1.0's
 $(CHECK_DIR)/insertion_cervia_top_g11_m1.txt: $(DIR_cervia_top_g11_m1)/7_route.odb checks/insertion_delay.tcl

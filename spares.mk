@@ -70,5 +70,13 @@ record-spare-reach-slice: $(DIR_cervia_slice_g11)/6_route.spares.tsv
 	  grep -q "^spare reach: \(PASS\|FAIL\)" $(CHECK_DIR)/$@.log || { tail -20 $(CHECK_DIR)/$@.log; echo "$@: FAIL"; exit 1; }
 	@grep -h -E "^spare reach|^cover" $(CHECK_DIR)/$@.log
 
-.PHONY: spare-plan check-spare-reach-a1 bad-spare-reach-1.1 bad-spare-reach-1.1-budget bad-spare-reach-1.1-hold \
+.PHONY: spare-picture spare-plan check-spare-reach-a1 bad-spare-reach-1.1 bad-spare-reach-1.1-budget bad-spare-reach-1.1-hold \
   record-spare-reach-slice
+
+# the top with the plan's clusters lit (release 1.1's eight in grey)
+$(DIR_cervia_top_g11_a1)/spares.png: $(DIR_cervia_top_g11_a1)/7_patch.odb flow/lib/patch_picture.py
+	klayout -zz -r flow/lib/patch_picture.py -rd def_file=$(DIR_cervia_top_g11_a1)/7_patch.def -rd lefs="$(CELL_LEFS)" \
+	  -rd nets=/dev/null -rd cells="spare_[89]_* spare_[1-9][0-9]_* spare_1[0-9][0-9]_*" -rd window="0 0 680 140" \
+	  -rd out=$@ > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+spare-picture: $(DIR_cervia_top_g11_a1)/spares.png

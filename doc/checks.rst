@@ -78,6 +78,29 @@ in tests/cases on which it must fail.
    * - ``bad-patch-no-spare``
      - the patch stops with a message on a gate that no spare cell provides
      - release 1.1's routed top and a patch with an XNOR2 gate
+   * - ``check-spare-reach-a1``, ``bad-spare-reach-1.1``
+     - every register output, solver net, decode, reset and read-path net
+       has a spare buffer's input within its driver's reach at 75 ps and SS,
+       unless its reach is under 1.5 um (listed); each new spare flop has a
+       leaf of its clock in reach within 60 ps and the leaf's hold; clusters
+       hop within their buffers' reach (Cervia-RA plan, Spare plan by reach)
+     - release 1.2's routed top; release 1.1's routed top must fail at the
+       budget-bit flops and at ``net4512``
+   * - ``record-spare-reach-slice``
+     - the same rule, recorded and not judged, since the slice's spares are
+       not changed; only a run that gives no verdict fails
+     - the grade's routed slice
+   * - ``check-budget-proof``, ``bad-budget-proof``
+     - the listed survivor of ``check-revision-mutants`` changes neither
+       ``IRQ_STATUS`` nor the interrupt: k-induction over the clk domain of
+       the top with four slices' RTL, for ``clk_reset`` pulses of three
+       cycles or more; any result but a proof fails
+     - release 1.2's RTL; a false property must give a counterexample
+   * - ``check-gds-released``, ``bad-gds-moved-shape``
+     - the GDS of releases 1.0's and 1.1's six configurations, written
+       without timestamps, match the SHA-256 in runs/released_gds.sha256
+     - the run's layouts; the released slice with one M2 wire moved 4 nm
+       must be refused
    * - ``check-survivors``
      - the mutants that survive the sign-off's draw change no output of
        their units under the port rules (Surviving mutants)

@@ -12,7 +12,11 @@ release 1.0's records. Rows MR-1 to MR-5 come from the review of the plan of
 release 1.2, the metal-only revision of the grade's top (Cervia-RA plan,
 Release 1.2), where they were numbered M-1 to M-5; it read the plan against
 the requirements, the interface, the top's RTL, the locked bench cases and
-the grade's records.
+the grade's records. Rows F-1 to F-5 come from the review of the plan of
+release 1.2 on a full mask set, with the top's spare cells placed by reach
+(Cervia-RA plan, Spare plan by reach); it read the plan against the
+requirements, the records of releases 1.1 and 1.2, the spare and patch stages
+and the frozen check's rules.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +316,72 @@ the grade's records.
      - The frozen check of ``cervia_top_g11_m1``: cells added, removed,
        resized and moved, nets rerouted, the kept layers, and the insertion
        delay against release 1.0's.
+   * - F-1
+     - A cover counted over register outputs alone misses most taps of a
+       real change. Ten of the 24 taps of release 1.2's patch are decodes,
+       the reset net (``net7954`` on a BUFx3), the read path (``net4512`` on
+       the hold buffer HB1xp67) and the interrupt register's D net, and one
+       reach figure per cell type ignores the load that a net already
+       carries.
+     - high
+     - Cover is measured over every signal net of the top's own logic with
+       its present driver and load. Register outputs, the solver's state,
+       decodes, reset and read path must all be covered unless a net has no
+       room for a tap, and such nets are listed by name.
+     - ``check-spare-reach-a1`` passes on release 1.2's top;
+       ``bad-spare-reach-1.1`` sees it fail on release 1.1's at the
+       budget-bit flops and at ``net4512``.
+   * - F-2
+     - A reach limit at the sign-off's own 90 ps, judged on a placement
+       estimate, leaves no margin for the route. A net estimated at 88 ps is
+       counted covered and misses after routing.
+     - high
+     - Reach is set at 75 ps before routing, the project's bound for new
+       cells, and the plan keeps a further 0.5 um inside each net's reach.
+     - The routed trials' tables of estimated against routed transition
+       (ratio 0.99 on average, 1.30 at worst, run record Release 1.2).
+   * - F-3
+     - The patch's taps lie in one 21 by 12 um window, so a plan revised
+       until the replay of that one patch passes is fitted to the known
+       change. The metal-only stage maps only the weak masters and never
+       inserts a buffer, so hops are never tried.
+     - high
+     - The cover rule over the whole top places the clusters. The mapping
+       takes the plan's x1 masters and puts a spare buffer on every tap or
+       gate output whose readers lie beyond 12 um. A second trial joins the
+       solver to the pass/fail register in the channel between slices 1 and
+       2 through hops.
+     - Trials ``cervia_top_g11_ta`` (release 1.2's patch, 4 of 82 nets over
+       90 ps after routing, open), ``cervia_top_g11_tb`` (0 of 7) and
+       ``cervia_top_g11_ta0`` (the same mapping on release 1.1's top runs
+       out of spare buffers).
+   * - F-4
+     - A spare flop's clock comes only from the nearest ``clk`` leaf without
+       wires on the kept layers, and never from an ``hclk`` leaf, so a change
+       in the AHB slave or the bridge has no usable flop. Nothing bounds the
+       added branch against 60 ps or the shift at the leaf's other sinks
+       against hold, the mix has no delay cell, and the frozen check counts
+       every added flop as a clock-tree change.
+     - medium
+     - Each full cluster's flop has a ``clk`` leaf in reach, and the clusters
+       among the hclk registers an ``hclk`` leaf as well, with the added wire,
+       the clock transition and the arrival shift estimated. An HB1xp67 is in
+       the mix. The spare flops (``spare_*_12``) are named in
+       ``frozen.except``.
+     - The spare-reach check's flop lines; the frozen check of
+       ``cervia_top_g11_a1``; hold at FF in the routed trials.
+   * - F-5
+     - A whole run starts from a clean checkout with an empty build folder
+       and no GDS is committed, so a comparison with the GDS built before has
+       nothing to compare with, and the GDS bytes differ by their timestamps.
+     - medium
+     - The GDS is written without timestamps, the SHA-256 of each released
+       configuration's GDS is committed with its generator, and the whole
+       run compares against it. A layout XOR against the released hand-off
+       is recorded once.
+     - ``check-gds-released`` in the whole run, ``bad-gds-moved-shape``
+       (one M2 wire moved 4 nm is refused), and the XOR in run record
+       Release 1.2.
 
 
 The lesser points of that review went into the plan as well. The new term
@@ -323,3 +393,11 @@ own design description. The interface states the reserved-bit rule of the
 top's registers. Spare cells are picked by master name, not by their place in
 a cluster. The plan's remark that ``SPARE`` and ``BAND`` sit behind a clock
 gate did not match the RTL and was mended.
+
+The lesser points of the full mask set's review went into the plan too. At
+the top the slices are black boxes, so a slice error is a free input there,
+and the proof of the listed survivor of release 1.2's mutants takes the
+slices' RTL. A new implementation of the top, had the all-layer change not
+closed, would keep only pins, pin order, outline and ports under
+``[frozen]``. The sign-off's DRC deck checks a sample of windows on this kit,
+so the windows that hold new clusters are written down.

@@ -640,16 +640,74 @@ metal: it keeps M6, M7, V5 and V6, the base layers and every cell and place
 of release 1.1, and changes M1 to M5 and V1 to V4 on the patch's nets only,
 but it misses timing and transitions by far. Nothing of it is handed off.
 
-The same logic on new cells is ``cervia_top_g11_a1``, which changes every
-layer and so needs a full mask set. It keeps the outline, every pin, every
-placed cell of release 1.1 and its clock tree, adds 24 cells beside the
-solver and the top's registers, and reroutes the 50 nets that the patch
-touches and two neighbouring nets that the router moved with them. Its two
-new flops sit on existing leaves of the ``clk`` tree and are not on a scan
-chain, which hold the top's 1,350 scan flops as in release 1.1. Scan thus
-neither controls nor observes the two new bits, nor the synchronizer stages
-as before. No hand-off views are written for it: its outline, pins and port
-timing are those of release 1.1's top, whose views stand.
+Release 1.2 is ``cervia_top_g11_a1``, the same logic on new cells, which
+changes every layer and so needs a full mask set. It keeps the outline, every
+pin, every placed cell of release 1.1 and its clock tree, adds 24 cells beside
+the solver and the top's registers and 359 spare cells placed by reach (Spare
+cells of release 1.2 below), and routes again the nets that the patch touches
+and the spares' tie nets. Its two new flops sit on existing leaves of the
+``clk`` tree and are not on a scan chain, which hold the top's 1,350 scan
+flops as in release 1.1. Scan thus neither controls nor observes the two new
+bits, nor the synchronizer stages as before. No hand-off views are written
+for it: its outline, pins and port timing are those of release 1.1's top,
+whose views stand.
+
+Spare cells of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's top keeps release 1.1's eight clusters (0 to 7) and adds 97,
+numbered 8 to 104, of three kinds (Cervia-RA plan, Spare plan by reach).
+build/g11_a1/cervia_top/spare_plan.rpt lists each one's number, place, row
+orientation and kind, and runs/top_a1_spare_plan.txt holds the plan of the
+release's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+     - cells, west to east (``spare_N_K``, K from 0)
+     - where
+   * - tap point
+     - 73
+     - TIELOx1, BUFx2
+     - beside the registers, decodes, reset and read path, most in the
+       solver's and the register block's rows (x 240 to 290 um, y 109 to
+       131 um), some in the channels and beside the record FIFO
+   * - full cluster
+     - 15
+     - TIELOx1, NAND2x1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, INVx2,
+       XOR2x1, BUFx2, HB1xp67, BUFx6f, DFFHQNx1 (K = 12)
+     - along the south edge of the north strip from x 75 to 489 um, three
+       among the solver and the register block, two in the channels between
+       slices 0 and 1 and between slices 1 and 2, and two at the south-west
+       corner; the two among the AHB slave and the bridge (95 and 94) have an
+       ``hclk`` leaf in reach
+   * - hop point
+     - 9
+     - TIELOx1, BUFx6f
+     - the west column, the south edge and the east half of the strip
+
+Every register output, solver net, decode, reset net and read-path net of
+the top's logic has a spare buffer's input within the reach of its driver at
+75 ps and SS, except the nets listed by the spare-reach check as having no
+room for any tap. The reach of the spare masters at SS is about 47 um for
+BUFx2 and 94 um for BUFx6f at 1 fF, 15 to 19 um for the x1 gates and 15 um
+for the flop; a buffer hops 51.5 um (BUFx2) or 94.2 um (BUFx6f) to the next
+buffer's input.
+
+A metal-only change uses them as follows. Each gate of the change takes the
+nearest free spare of its type to where its nets pull it. A tap whose driver
+stands more than 12 um from the gates that read it first goes through the
+tap point beside the driver, and any tap or gate output that must run
+farther hops on BUFx2 and BUFx6f cells, each within its reach. A new flop
+takes the DFFHQNx1 of a full cluster (``spare_N_12``) and the leaf that the
+spare-reach check names for it, with the added wire and arrival shift that
+the check gives. Every input of a cluster is tied to its TIELOx1 through the
+net ``spare_N_low``, every output is open, the cells are fixed and
+don't-touch, and the change cuts only the inputs that it uses off that net.
+M6, M7, V5 and V6 are kept in such a change, and its nets are routed on M1 to
+M5 with every other net held, as in ``cervia_top_g11_m1``.
 
 Open items
 ----------

@@ -1172,3 +1172,126 @@ two neighbouring nets as well). It changes
 the base layers, so it is a full mask set, not a metal-only revision. It
 keeps every placed cell, the clock tree, the pins and the outline of release
 1.1, and the grade's limits hold for it.
+
+Spare plan by reach
+~~~~~~~~~~~~~~~~~~~
+
+The metal-only form missed because of the top's spare plan, not the patch.
+Its eight clusters were counted by an area share and spread evenly at least
+5 um from every macro, none lies beside the top's registers, and their cells
+are the weakest of their kinds. Release 1.2 is therefore a full mask set
+(``cervia_top_g11_a1``): the interrupt on new cells, and spare cells placed
+so that the next functional change of the top can be metal-only. Release
+1.1's eight clusters stay where they are.
+
+A net is covered when a spare buffer's input lies within the reach of its
+driver, which is the longest tap with which the net stays within 75 ps at SS.
+The reach is computed from the kit's SS Liberty at the net's present load and
+input transition, with the tap's wire (32.3 ohm and 0.173 fF a micron) and the
+buffer's pin, and the Elmore delay of the wire added in quadrature. Every
+signal net of the top's own cells is counted, by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - nets
+     - rule
+   * - register outputs, the solver's state, the register block's write and
+       select decodes, its reset tree and its read path
+     - required
+     - every net covered, unless its reach is under 1.5 um (about the wire
+       from a pin to a buffer in the next free sites), which leaves no room
+       for any tap; such nets are listed by name
+   * - other logic
+     - recorded
+     - share covered
+
+The plan is made from a query of the revision's logic laid out on release
+1.1's routed top without spares, so that the nets that the interrupt taps are
+planned at their final load, and each net is planned 0.5 um inside its reach
+for the tap's pin and the route. Three kinds of cluster are placed in free
+sites of the rows, fillers giving way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - placed
+   * - tap point (0.43 um)
+     - TIELOx1, BUFx2
+     - hardest net first: of the free places within its reach, the one that
+       covers most nets still uncovered
+   * - full cluster (5.67 um)
+     - TIELOx1, 2 NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, INVx2, XOR2x1,
+       BUFx2, HB1xp67, BUFx6f, DFFHQNx1
+     - within half a tap buffer's hop (25.8 um) of every tap point, and among
+       the hclk registers of the AHB slave and the bridge, where each flop
+       has a ``clk`` or ``hclk`` leaf in reach
+   * - hop point (0.70 um)
+     - TIELOx1, BUFx6f
+     - where two neighbouring clusters stand beyond 95% of the reach of the
+       weaker one's strongest buffer
+
+The full cluster holds what a late change is made of. Release 1.2's patch
+(22 gates and 2 flops) used NAND2, NOR2, AOI22, OAI22 and INV for its terms,
+an AO22 with an INV makes a mux, XOR2 a parity or compare, BUFx6f a hop,
+HB1xp67 a hold fix and DFFHQNx1 a register. Every gate is x1 or stronger,
+since the released clusters' xp33 and xp5 cells reach only 1 to 10 um. The
+tap points carry the signal of a register or decode to the gates, and every
+tap or gate output whose readers lie beyond 12 um takes a spare buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - reach at 1 fF, SS
+     - reach at 4 fF, SS
+   * - SDFHx1 (the top's register)
+     - 14.8 um
+     - none
+   * - SDFHx2
+     - 32.5 um
+     - 15.5 um
+   * - NAND2x1, NOR2x1
+     - 17.2, 19.2 um
+     - 0.0, 2.0 um
+   * - AOI22x1, OAI22x1, AO22x1
+     - 15.8, 14.5, 18.8 um
+     - none, none, 1.5 um
+   * - INVx2, XOR2x1
+     - 48.8, 17.2 um
+     - 32.5, 0.0 um
+   * - BUFx2, BUFx6f
+     - 46.8, 93.8 um
+     - 30.5, 89.5 um
+   * - HB1xp67, DFFHQNx1
+     - 10.0, 14.8 um
+     - none, none
+   * - hop, buffer to buffer
+     - BUFx2 51.5 um, BUFx6f 94.2 um
+     -
+
+The reach is counted on M1 to M5, the layers that a metal-only change may
+use, since M6, M7, V5 and V6 are kept as in release 1.2's metal-only form.
+Clusters may stand in the channels between slices, where the plan found tap
+and hop points. The plan gives 97 clusters (15 full, 73 tap points, 9 hop
+points) of 359 cells and 33.2 um2, 2.6% of the cell area of the top's logic
+(1,253.5 um2 with the interrupt's cells, run of commit 7fb4033). The count
+and the share follow from the cover, which replaces the 1% share of release
+1.1; the dense rows of the solver and the register block take most of the tap
+points. Spare inputs and clock pins are tied to the cluster's TIELOx1,
+outputs are open, and the cells are fixed and don't-touch.
+
+Each spare flop is estimated on the leaf that it would join: the added
+clock wire (51.4 ohm and 0.145 fF a micron), the leaf's transition against
+60 ps, and the arrival shift at the leaf's other sinks against their hold
+slack at FF with 10 ps of uncertainty. Leaves with wires on the kept layers
+and the slices' drops are not used. The frozen check counts an added flop as
+a change of the clock tree, so the spare flops (``spare_N_12``, N from 8)
+are named in ``frozen.except``. The spare-reach check
+(``flow/lib/spare_reach.py check``) reports the cover by kind, the flops
+without a leaf in reach and the hops over their reach. The flops of release
+1.1's clusters 1, 5 and 7 have no ``clk`` leaf in reach, and are listed but
+not counted, since those clusters stay where they are.

@@ -271,3 +271,211 @@ The revision's own checks in the same run:
 
 Not run: ``signoff run --release`` on either revision. The metal-only one
 cannot pass it while its items are open.
+
+Full mask set: spare cells placed by reach
+------------------------------------------
+
+The metal-only form missed because of the top's spare plan: eight clusters
+counted by an area share (1.8% of the netlist's cell area), spread evenly at
+least 5 um from every macro, and made of the weakest cells of their kinds.
+Release 1.2 became a full mask set, ``cervia_top_g11_a1``, with the
+interrupt on new cells and the top's spare cells placed by reach (Cervia-RA
+plan, Spare plan by reach). These runs were made on commit 7fb4033 with
+``THREADS=8``, and the whole run below rebuilt them from a clean checkout.
+
+The plan
+~~~~~~~~
+
+The plan reads a query of the revision's logic laid out without spares
+(build/g11_a1_logic) and gives 97 clusters of 359 cells (runs/top_a1_spare_plan.txt):
+
+.. code-block:: text
+
+   plan: 1931 required nets, 1813 beyond release 1.1's spare buffers
+   plan: 73 tap points
+   plan: 13 full clusters, each tap point within 25.8 um of one (tap buffer hop 51.5 um)
+   plan: full cluster on hclk at 274.806 124.200
+   plan: full cluster on hclk at 249.750 131.490
+   plan: hop point at 626.292 116.910 between old1 and old7 (100.8 um, reach 51.5)
+   plan: 97 clusters (15 full, 73 tap, 9 hop), 359 cells, 0 required nets left uncovered
+
+The first plan, on release 1.1's top without the interrupt, left 12 nets
+uncovered in the laid-out revision, because the nets that the patch taps
+carry the patch's load there (``_01290_``, a tapped register output, had a
+reach of 1.5 um there, and its nearest tap point stood 2.2 um away). The plan was therefore made on the revision's own logic, planned 0.5 um
+inside each reach, and a net whose reach is under 1.5 um counts as having
+no room for a tap. The planned place of one tap point was taken by a patch
+cell and slid 1.7 um east, within its nets' reach.
+
+.. image:: top_a1_spares.png
+
+The top with the plan's clusters lit (release 1.1's eight clusters in grey):
+most tap points stand in the rows of the solver and the register block, the
+full clusters along the south edge of the north strip, in the channels and
+at the south-west corner, and the hop points at the east end and in the west
+column.
+
+Cover
+~~~~~
+
+The spare-reach check on release 1.1's routed top (``bad-spare-reach-1.1``)
+and on release 1.2's (``check-spare-reach-a1``), at 75 ps and SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - release 1.1
+     - release 1.2
+   * - register outputs
+     - 68 of 1,116 (6.1%)
+     - 1,116 of 1,116, 2 without room
+   * - solver state
+     - 0 of 229
+     - 228 of 228, 2 without room
+   * - decodes
+     - 21 of 90
+     - 101 of 101, 54 without room
+   * - reset tree
+     - 27 of 92
+     - 92 of 92, 2 without room
+   * - read path
+     - 12 of 391
+     - 393 of 393, 65 without room
+   * - other logic (recorded)
+     - 2,173 of 7,366 (29.5%)
+     - 5,682 of 7,366 (77.1%)
+   * - hops over their reach
+     - 7 (91 to 180 um against 51.5 um)
+     - 0
+   * - verdict
+     - ``spare reach: FAIL (1797 misses)``
+     - ``spare reach: PASS (0 misses)``
+
+On release 1.1's top the check fails at the eight budget-bit flops (reach 7.0
+to 27.0 um, nearest spare buffer 51.4 to 58.1 um away) and at ``net4512``
+(HB1xp67, reach 7.5 um, nearest 56.4 um). The nets without room, listed by
+name in the check's log, are mostly the read multiplexer's xp33 gates and
+the register block's decodes, at 42 to 70 ps already.
+
+Every new flop has a ``clk`` leaf in reach, and the two among the hclk
+registers an ``hclk`` leaf too: added clock wire 0.6 to 43.3 um, clock
+transition 25.9 to 44.2 ps against 60 ps, and an arrival shift of 0.4 to
+5.4 ps at the leaf's other sinks, whose hold slack at FF is 9.2 ps or more.
+Release 1.1's clusters 1, 5 and 7 have no ``clk`` leaf in reach for their
+flops; the check lists them and does not count them.
+
+The slice (``record-spare-reach-slice``, judged nowhere, since the slice is
+not changed) covers 3,453 of its 5,077 register outputs (68.0%, 18 without
+room) and 49.6% of its other nets, and fails the rule with 1,627 misses. It
+is open for the slice's next base revision (signoff/pending).
+
+Routed trials
+~~~~~~~~~~~~~
+
+Release 1.1's routed top with the plan's clusters alone (``cervia_top_g11_t0``,
+359 cells added, none moved, 97 tie nets routed) is the base. Each trial is
+mapped by the metal-only stage, routed on M1 to M5 with every other net held,
+extracted and timed by the flow. The mapping now takes the plan's x1 masters
+besides the released ones, and puts a spare BUFx2 on every tap or gate output
+whose readers lie beyond 12 um, with BUFx6f hops every 90 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets
+     - over 90 ps at SS, routed
+     - routed over estimated
+     - WNS, hold
+   * - release 1.1's metal-only form (for comparison)
+     - 49
+     - 41 before routing, 140 pins after
+     - 
+     - -1.51 ns, +7.2 ps
+   * - (a) release 1.2's patch, ``cervia_top_g11_ta``
+     - 82
+     - 4
+     - mean 0.99, worst 1.30
+     - -102.2 ps, +6.8 ps
+   * - (b) solver to the pass/fail register in the channel between slices 1
+       and 2, ``cervia_top_g11_tb``
+     - 7
+     - 0
+     - mean 0.80, worst 1.01
+     - +44.2 ps, +6.8 ps
+   * - the same mapping on release 1.1's top alone, ``cervia_top_g11_ta0``
+     - 
+     - stops: ``no spare buffer left near 239.26 122.89``
+     - 
+     - 
+
+Trial (a)'s misses, from build/g11_ta/cervia_top/trial.txt:
+
+.. code-block:: text
+
+   net                      driver                   pins  span um estimated ps  routed ps  ratio
+   patch_budget_enable_hop0 BUFx2_ASAP7_75t_R           4     55.5        105.6       98.5   0.93  over
+   patch_budget_status_hop0 BUFx2_ASAP7_75t_R           4     62.0        112.8       99.9   0.89  over
+   patch_irq_next_n_hop0    BUFx2_ASAP7_75t_R           2     57.4         95.7       90.7   0.95  over
+   patch_read2_hop0         BUFx2_ASAP7_75t_R           3     50.5         93.7      121.9   1.30  over
+
+Trial (a) misses. Its gates spread over five full clusters (81, 83, 92, 94
+and 95) 9 to 54 um apart, since the solver's rows hold no free run of 5.7 um for a full cluster
+within an x1 gate's reach, and the outputs of the two new flops and of two
+gates are buffered by BUFx2 cells that reach 51.5 um while their far readers
+stand 50 to 62 um away. This revises the plan, which was not done in this
+job: the full cluster should be split into gate groups small enough for the
+gaps in the solver's and the register block's rows, and a hop beyond a
+BUFx2's reach should start on a BUFx6f. Trial (b) passes; its solver tap hops
+71.6 um on a BUFx2 to release 1.1's cluster 0 in the north strip, and the
+gate's output 57.9 um on another BUFx2 into the channel. The worst ratio of
+routed to estimated transition, 1.30, is ``patch_read2_hop0``. The 75 ps bound keeps a net estimated at it
+within 90 ps up to a ratio of 1.2, so the bound leaves the margin that F-2
+asked for on 81 of the 82 nets.
+
+The eighteenth mutant
+~~~~~~~~~~~~~~~~~~~~~
+
+``check-budget-proof`` proves with SymbiYosys (Yosys with read_slang, abc pdr
+and yices) that dropping the slice-error term of the budget event changes
+neither ``IRQ_STATUS`` nor the interrupt. The harness is the clk domain of
+the top with four ``cervia_slice`` instances in functional mode, and
+``top_regs`` beside the mutated copy on the same inputs. The invariant is
+that a slice that accepts the solver's hold write stays quiet until its
+release, so a pass can stop only at a refused hold, before any count of its
+kind is incremented, and the kind's budget bits stay 0.
+
+.. code-block:: text
+
+   idle: PASS      abc pdr, Property proved (the slice's idle rule, on a whole slice with free ports and reset)
+   budget: PASS    smtbmc yices, successful proof by k-induction, depth 6
+   reach: PASS     cover of a pass stopped by a slice error, reached at step 21
+   budget proof: PASS
+   bad-budget-proof: budget proof: FAIL (counterexample in inverted, ...)
+
+The SRAMs' read data, the fail-record unit, the bridge's synchronizer flops
+and hclk-side request fields, each slice's configuration read data and the
+units behind the slice's register block other than capture and sweep are
+left free, which only adds behaviour. The proof assumes ``clk_reset`` pulses
+of three cycles or more. A two-cycle pulse, which the reset synchronizers can
+give after a short ``rst_n`` pulse, is not proved: a cover found a pass that
+reads a slice which is not held (step 43), from a late memory answer left
+over from before the reset, and the step to a differing budget bit lies
+beyond 1,000 cycles and was not run. The mutant therefore stays listed, with
+that reason.
+
+GDS
+~~~
+
+The GDS is written without timestamps since commit 83b0818, and the SHA-256
+of releases 1.0's and 1.1's six layouts stand in runs/released_gds.sha256.
+They were written from the seventh whole run's DEFs (commit 48e94e8), and a
+flat XOR of each of those timestamp-free layouts against the same run's
+hand-off GDS, in 50 um tiles on every layer, found 0 differing shapes for all
+six (the slice in about 66 s, each top in 280 to 310 s). That XOR ran on the
+machine of the seventh whole run, whose logs did not survive its
+replacement; the checksums are its result, and ``check-gds-released`` holds
+every later run to them. ``bad-gds-moved-shape`` moves one M2 wire of the
+released slice by 4 nm and is refused (``5 of 6 match, MISMATCH
+cervia_slice``).

@@ -9,7 +9,7 @@ DIR_cervia_top_g11_tb := $(TRIAL_BUILD)/g11_tb/cervia_top
 KEPT_LAYERS = $(shell sed -n 's/^set patch_kept_layers {\(.*\)}/\1/p' flow/cervia_top_g11_m1/setup.tcl)
 
 # release 1.1's top with the plan's clusters alone, every layer
-$(DIR_cervia_top_g11_t0)/7_spares.sum: $(DIR_cervia_top_g11)/6_route.odb FORCE
+$(DIR_cervia_top_g11_t0)/7_spares.sum: $(DIR_cervia_top_g11)/6_route.odb $(DIR_cervia_top_g11_a1)/spare_plan.txt FORCE
 	$(call update_sum,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/spare_stage.tcl flow/lib/spare_plan.tcl \
 	  flow/cervia_top_g11_t0/setup.tcl flow/cervia_top_g11_a1/setup.tcl $(DIR_cervia_top_g11)/6_route.sum \
 	  $(DIR_cervia_top_g11_a1)/spare_plan.txt)
@@ -18,6 +18,33 @@ $(DIR_cervia_top_g11_t0)/7_spares.odb: $(DIR_cervia_top_g11_t0)/7_spares.sum
 	@echo "cervia_top_g11_t0 7_spares"
 	@cp $(DIR_cervia_top_g11)/6_route.odb $(@D)/6_route.odb
 	@LEVEL=cervia_top CONFIG=cervia_top_g11_t0 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(@D) SDC_FILE=$(SDC_cervia_top_g11) \
+	  $(PNR) flow/lib/spare_stage.tcl > $(@D)/7_spares.log 2>&1 || { tail -20 $(@D)/7_spares.log; exit 1; }
+	@grep -h "^spare" $(@D)/7_spares.log
+
+# The next plan: the same query and rules, with the full clusters within a
+# quarter of a tap buffer's hop of every tap point, and its own base.
+DIR_next_plan := $(TRIAL_BUILD)/g11_a1_next
+DIR_cervia_top_g11_t0n := $(TRIAL_BUILD)/g11_t0n/cervia_top
+DIR_cervia_top_g11_tan := $(TRIAL_BUILD)/g11_tan/cervia_top
+$(DIR_next_plan)/spare_plan.txt: $(DIR_cervia_top_g11_a1_logic)/7_patch.spares.tsv flow/lib/spare_reach.py \
+  flow/cervia_top_g11_a1/setup.tcl
+	@mkdir -p $(@D)
+	@$(SPARE_REACH) plan --query $< --liberty $(SPARE_LIBS) --masters $(call spare_masters,cluster) \
+	  --tap-masters $(call spare_masters,tap) --hop-masters $(call spare_masters,hop) --serve 0.25 \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --first 8 --out $@.tmp > $(@D)/spare_plan.log 2>&1 \
+	  || { tail -20 $(@D)/spare_plan.log; exit 1; }
+	@tail -1 $(@D)/spare_plan.log
+	@mv $@.tmp $@
+
+$(DIR_cervia_top_g11_t0n)/7_spares.sum: $(DIR_cervia_top_g11)/6_route.odb $(DIR_next_plan)/spare_plan.txt FORCE
+	$(call update_sum,$(FLOW_COMMON) flow/lib/eco.tcl flow/lib/spare_stage.tcl flow/lib/spare_plan.tcl \
+	  flow/cervia_top_g11_t0n/setup.tcl flow/cervia_top_g11_a1/setup.tcl $(DIR_cervia_top_g11)/6_route.sum \
+	  $(DIR_next_plan)/spare_plan.txt)
+
+$(DIR_cervia_top_g11_t0n)/7_spares.odb: $(DIR_cervia_top_g11_t0n)/7_spares.sum
+	@echo "cervia_top_g11_t0n 7_spares"
+	@cp $(DIR_cervia_top_g11)/6_route.odb $(@D)/6_route.odb
+	@LEVEL=cervia_top CONFIG=cervia_top_g11_t0n PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(@D) SDC_FILE=$(SDC_cervia_top_g11) \
 	  $(PNR) flow/lib/spare_stage.tcl > $(@D)/7_spares.log 2>&1 || { tail -20 $(@D)/7_spares.log; exit 1; }
 	@grep -h "^spare" $(@D)/7_spares.log
 
@@ -63,7 +90,9 @@ endef
 $(eval $(call trial,cervia_top_g11_ta,$(DIR_cervia_top_g11_t0),7_spares))
 $(eval $(call trial,cervia_top_g11_ta0,$(DIR_cervia_top_g11),6_route))
 $(eval $(call trial,cervia_top_g11_tb,$(DIR_cervia_top_g11_t0),7_spares))
+$(eval $(call trial,cervia_top_g11_tan,$(DIR_cervia_top_g11_t0n),7_spares))
 
-trials: $(DIR_cervia_top_g11_ta)/trial.txt $(DIR_cervia_top_g11_ta0)/trial.txt $(DIR_cervia_top_g11_tb)/trial.txt
+trials: $(DIR_cervia_top_g11_ta)/trial.txt $(DIR_cervia_top_g11_ta0)/trial.txt $(DIR_cervia_top_g11_tb)/trial.txt \
+  $(DIR_cervia_top_g11_tan)/trial.txt
 
 .PHONY: trials

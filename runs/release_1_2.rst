@@ -434,6 +434,21 @@ routed to estimated transition, 1.30, is ``patch_read2_hop0``. The 75 ps bound k
 within 90 ps up to a ratio of 1.2, so the bound leaves the margin that F-2
 asked for on 81 of the 82 nets.
 
+A first revision of the plan was tried after the whole run had started, and
+is not in release 1.2. With the full clusters within a quarter of a tap
+buffer's hop (12.9 um) of every tap point (``make trials``, base
+``cervia_top_g11_t0n``, trial ``cervia_top_g11_tan``), the plan gives 108
+clusters (27 full, 73 tap, 8 hop points) of 513 cells, and reports two tap
+points in the solver's rows without a full cluster that near and 14 hclk
+registers without a full cluster on ``hclk`` in reach. Release 1.2's patch
+then takes its gates from five clusters within 12 um of each other and
+leaves 1 of 73 nets over 90 ps after routing: ``_00312_``, the SDFHx1 of
+``column_over[2]``, at 90.4 ps (88.7 ps estimated), whose readers stand
+within the mapping's 12 um, so that it took no tap point although its net
+reaches only 7.0 um on release 1.1's top. WNS is +15.1 ps and hold +6.8 ps. The
+next revision therefore needs the smaller gate groups for the solver's rows
+and a mapping that buffers a tap by its net's own reach.
+
 The eighteenth mutant
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -88,7 +88,7 @@ cervia_top_g11,timed_endpoints,8158
 cervia_top_g11,wire_length_um,135834
 cervia_top_g11_a1,bench_beats_per_kcycle,1000
 cervia_top_g11_a1,bench_cycles,75339
-cervia_top_g11_a1,cell_area_um2,1258.08
+cervia_top_g11_a1,cell_area_um2,1291.26
 cervia_top_g11_a1,core_area_um2,86388.2
 cervia_top_g11_a1,die_area_um2,89846.4
 cervia_top_g11_a1,excepted_endpoints,560
@@ -97,10 +97,10 @@ cervia_top_g11_a1,hold_slack_ns,0.007163
 cervia_top_g11_a1,max_delays_ns,0.909
 cervia_top_g11_a1,period_ns,0.909
 cervia_top_g11_a1,power_mw,205.79
-cervia_top_g11_a1,setup_slack_ns,0.039806
+cervia_top_g11_a1,setup_slack_ns,0.039613
 cervia_top_g11_a1,synth_cells,4472
 cervia_top_g11_a1,timed_endpoints,8162
-cervia_top_g11_a1,wire_length_um,135972
+cervia_top_g11_a1,wire_length_um,136067
 cervia_top_g11_m1,bench_beats_per_kcycle,1000
 cervia_top_g11_m1,bench_cycles,75339
 cervia_top_g11_m1,cell_area_um2,1255.62

@@ -494,3 +494,95 @@ replacement; the checksums are its result, and ``check-gds-released`` holds
 every later run to them. ``bad-gds-moved-shape`` moves one M2 wire of the
 released slice by 4 nm and is refused (``5 of 6 match, MISMATCH
 cervia_slice``).
+
+Eighth whole sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+commit 7fb4033 with an empty build folder, from 13:30 (8 threads; CI
+ran beside it for its first 21 minutes, and the routed trials of the next
+plan during its sign-off runs). The clone stood outside the project's folder,
+so the sign-off found no lock to compare and gave ``lock`` as not applicable
+in every run; the ``--release`` run below, from a checkout of the same commit
+beside the lock, compared it.
+
+.. code-block:: text
+
+   SIGNOFF PASS cervia_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_slice_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_slice_g11: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cervia_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cervia_top_b (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS cervia_top_g11: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cervia_top_g11_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cervia_top_g11_m1 (not signed off): 27 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, faults, record
+
+The sign-off runs ended at 16:47. The project's checks that followed were
+still running when this record was written; those that had ended passed,
+the bad inputs among them failing as they must.
+
+``signoff run signoff/cervia_top_g11_a1.toml --release``, from a checkout of
+7fb4033 beside the lock on the whole run's build, passed 30 items (lock and
+levels among them) and failed one, ``record``: the committed runs/signoff.csv
+still held the cell area of the run before the spare plan (1,258.1 um2
+against 1,291.3). The whole run's recorded figures were committed (1b0c870)
+and the run was started again from that commit.
+
+The frozen item of ``cervia_top_b`` was tried again with signoff 1.6d in this
+run and stops as before ("frozen.start is the final layout itself"), so its
+'tool:' row stands. Release 1.0's and 1.1's six configurations give the same
+verdicts and recorded figures as in the seventh whole run (release 1.1's top:
+setup +39.8 ps, hold +7.2 ps, IR drop 0.81%, 1,255.6 um2 of cells), and
+``check-gds-released`` is among the checks still running at this record.
+The layout of ``cervia_top_g11_a1`` equals, byte for byte, the one that the plan's runs
+above made (7_patch.def, and the plan file).
+
+Release 1.2's figures against release 1.1's top in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release 1.1 top
+     - release 1.2 (a1)
+   * - setup slack, SS (TNS)
+     - +39.8 ps (0)
+     - +39.6 ps (0)
+   * - hold slack, FF, 10 ps uncertainty
+     - +7.2 ps
+     - +7.2 ps
+   * - worst data transition, SS
+     - 69.2 ps
+     - 74.5 ps (``patch_both/B``)
+   * - DRC, beyond the stock markers
+     - 0
+     - 0
+   * - static IR drop
+     - 0.81%
+     - 0.81%
+   * - cells added, removed, resized, moved
+     - 
+     - 383 (24 of the interrupt, 359 spare), 0, 0, 0
+   * - nets routed again
+     - 
+     - 180
+   * - cell area, utilization
+     - 1,255.6 um2, 74.7%
+     - 1,291.3 um2, 74.8%
+   * - power, with four slices
+     - 205.8 mW
+     - 205.8 mW
+
+The 180 nets routed again are the 26 nets that the interrupt taps, its 24
+output nets and the 97 tie nets of the new clusters, which the patch stage
+routes, and 33 neighbouring nets that the router moved with them. The frozen
+check finds ports, placement, pins, pin order, outline and clock tree
+unchanged, with the two interrupt flops and the 15 spare flops
+(``spare_*_12``) excepted, and no excepted name unmatched.
+
+The sign-off's DRC checks 191 windows of 10 um on this die, a fifth of them,
+as its rule gives. Judged by the extent of the devices in each window's
+layout, 74 of the 97 new clusters lie wholly in a checked window and 13 in
+part. The windows of clusters 55, 76, 77 and 80 (tap points), 90 and 93
+(full clusters) and 97, 100, 101 and 104 (hop points) went unchecked.
+

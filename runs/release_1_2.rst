@@ -517,23 +517,37 @@ beside the lock, compared it.
    SIGNOFF PASS cervia_top_g11_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
    SIGNOFF OPEN cervia_top_g11_m1 (not signed off): 27 passed; open: slack, electrical; not applicable: lock, antenna, rebuilt, faults, record
 
-The sign-off runs ended at 16:47. The project's checks that followed were
-still running when this record was written; those that had ended passed,
-the bad inputs among them failing as they must.
+The sign-off runs ended at 16:47 and the whole run at 17:25, 235 minutes,
+with ``failed: nothing``: every project check passed and every bad input
+failed as it must. Among them:
+
+.. code-block:: text
+
+   check-gds-released       gds checksums: 6 of 6 match
+   bad-gds-moved-shape      FAIL gds checksums: 5 of 6 match, MISMATCH cervia_slice
+   check-spare-reach-a1     spare reach: PASS (0 misses)
+   bad-spare-reach-1.1-*    MISS at u_solver.row_over[0..3] and column_over[0..3], MISS net4512
+   record-spare-reach-slice spare reach: FAIL (1627 misses), recorded
+   check-budget-proof       idle: PASS, budget: PASS, reach: PASS, budget proof: PASS
+   bad-budget-proof         budget proof: FAIL (counterexample in inverted, ...)
+   check-drop-in-top-a1     clk -2.6, +0.5, +2.9 ps; hclk -6.6, -4.1, -2.5 ps (slow, typical, fast); drop_in: pass
 
 ``signoff run signoff/cervia_top_g11_a1.toml --release``, from a checkout of
 7fb4033 beside the lock on the whole run's build, passed 30 items (lock and
 levels among them) and failed one, ``record``: the committed runs/signoff.csv
 still held the cell area of the run before the spare plan (1,258.1 um2
-against 1,291.3). The whole run's recorded figures were committed (1b0c870)
-and the run was started again from that commit.
+against 1,291.3). The whole run's recorded figures were committed (1b0c870),
+and the run from that commit, whose configuration and flow for the revision
+are 7fb4033's, gave ``SIGNOFF PASS cervia_top_g11_a1: 31 passed; not applicable:
+antenna, rebuilt, faults``.
 
 The frozen item of ``cervia_top_b`` was tried again with signoff 1.6d in this
 run and stops as before ("frozen.start is the final layout itself"), so its
 'tool:' row stands. Release 1.0's and 1.1's six configurations give the same
 verdicts and recorded figures as in the seventh whole run (release 1.1's top:
-setup +39.8 ps, hold +7.2 ps, IR drop 0.81%, 1,255.6 um2 of cells), and
-``check-gds-released`` is among the checks still running at this record.
+setup +39.8 ps, hold +7.2 ps, IR drop 0.81%, 1,255.6 um2 of cells), , and
+``check-gds-released`` finds their GDS equal to the committed checksums, so
+their geometry is that of release 1.1's hand-off (GDS above).
 The layout of ``cervia_top_g11_a1`` equals, byte for byte, the one that the plan's runs
 above made (7_patch.def, and the plan file).
 

@@ -71,3 +71,5 @@ release_1_2_a1_spare_plan,7_patch,44.2,0.0,6.8,,0,1282
 release_1_2_trial_a,7_route,-102.2,-134.3,6.8,,0,1280
 release_1_2_trial_b,7_route,44.2,0.0,6.8,,0,1280
 release_1_2_trial_a_next_plan,7_route,15.1,0.0,6.8,,0,1298
+eighth_whole_signoff_top_g11_m1,signoff,-1510.0,-2153.0,7.2,0,0,1256
+eighth_whole_signoff_top_g11_a1,signoff,39.6,0.0,7.2,0,0,1291

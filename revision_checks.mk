@@ -22,7 +22,7 @@ $(foreach case,$(M1_CASES),$(eval $(call m1_case_targets,$(case))))
 # the same cases on the routed netlists: release 1.1's top must fail them and
 # the revision laid on every layer must pass them
 G11_LAYOUT_NETLISTS := $(DIR_cervia_top_g11)/6_route.v $(DIR_cervia_slice_g11)/6_route.v
-A1_LAYOUT_NETLISTS := $(DIR_cervia_top_g11_a1)/7_patch.v $(DIR_cervia_slice_g11)/6_route.v
+A1_LAYOUT_NETLISTS := $(DIR_cervia_top_g11_a1)/7_spares.v $(DIR_cervia_slice_g11)/6_route.v
 
 define m1_netlist_targets
 check-case-a1-netlist-$(1): $(A1_LAYOUT_NETLISTS) $(CELL_MODELS)
@@ -41,8 +41,7 @@ bad-cases-m1-on-1.1: $(addprefix bad-case-m1-on-1.1-,$(M1_CASES)) $(addprefix ba
 .PHONY: check-cases-m1 bad-cases-m1-on-1.1
 
 # the revision on every layer gets the grade's own checks
-SDC_cervia_top_g11_a1 := $(SDC_cervia_top_g11)
-A1_NETLIST := $(DIR_cervia_top_g11_a1)/7_patch.v
+A1_NETLIST := $(DIR_cervia_top_g11_a1)/7_spares.v
 
 define flat_a1_target
 check-flat_g11_a1-$(1)-$(2):
@@ -64,18 +63,18 @@ check-xprop-netlist-a1: $(A1_NETLIST) $(SCAN_SLICE_G11) $(CELL_MODELS)
 	$(call run_check,$@,$(call simulate,xprop_top_bench,$(CELL_MODELS) $(TOP_MACRO_MODELS) $(A1_NETLIST) $(SCAN_SLICE_G11) checks/xprop_top.sv),cycles checked)
 
 # drop-in: release 1.0's outline and pins, and its mean clock arrivals
-$(CHECK_DIR)/insertion_cervia_top_g11_a1.txt: $(DIR_cervia_top_g11_a1)/7_patch.odb checks/insertion_delay.tcl
+$(CHECK_DIR)/insertion_cervia_top_g11_a1.txt: $(DIR_cervia_top_g11_a1)/7_spares.odb checks/insertion_delay.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@for corner in $(INSERTION_CORNERS); do \
-	  LEVEL=cervia_top CONFIG=cervia_top_g11_a1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_cervia_top_g11_a1) STAGE=7_patch \
+	  LEVEL=cervia_top CONFIG=cervia_top_g11_a1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_cervia_top_g11_a1) STAGE=7_spares \
 	    CORNER=$$corner SDC_FILE=$(SDC_cervia_top_g11_a1) REPORT=$@ \
 	    $(PNR) checks/insertion_delay.tcl > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; rm -f $@; exit 1; }; \
 	done
 
 check-drop-in-top-a1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
-	  --new $(DIR_cervia_top_g11_a1)/7_patch.def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new $(DIR_cervia_top_g11_a1)/7_spares.def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt,^(ok|FAIL|die|drop_in))
 
 .PHONY: check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1
@@ -119,3 +118,35 @@ check-drop-in-top-m1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/inserti
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_m1.txt,^(ok|FAIL|die|drop_in))
 
 .PHONY: check-drop-in-top-m1
+
+# The bridge cases pass on the RTL of every top and fail on the bridge and
+# reset synchronizers of releases 1.0 to 1.2, which a patch restores in a copy.
+BRIDGE_CASES := bridge_stale_answer bridge_reset_clk_stop
+UNMENDED_DIR := $(CHECK_DIR)/unmended
+UNMENDED_FILES := rtl/cfg_bridge.v rtl/reset_sync.v
+unmended = $(foreach file,$(1),$(if $(filter $(UNMENDED_FILES),$(file)),$(UNMENDED_DIR)/$(file),$(file)))
+
+$(addprefix $(UNMENDED_DIR)/,$(UNMENDED_FILES)) &: tests/cases/bridge_unmended.patch $(UNMENDED_FILES)
+	@rm -rf $(UNMENDED_DIR)
+	@mkdir -p $(UNMENDED_DIR)/rtl
+	@cp $(UNMENDED_FILES) $(UNMENDED_DIR)/rtl/
+	@patch --quiet --directory=$(UNMENDED_DIR) --strip=1 < $<
+
+define bridge_case_targets
+check-case-$(1)-top:
+	$$(call run_check,$$@,$$(call bench_case,$(TOP_RTL),$(1)),^BENCH)
+
+check-case-$(1)-a1:
+	$$(call run_check,$$@,$$(call bench_case,$(M1_TOP_RTL),$(1)),^BENCH)
+
+bad-case-$(1)-unmended: $(addprefix $(UNMENDED_DIR)/,$(UNMENDED_FILES))
+	$$(call run_bad_case,$$@,$$(call bench_case,$(call unmended,$(TOP_RTL)),$(1)),^BENCH FAIL)
+
+.PHONY: check-case-$(1)-top check-case-$(1)-a1 bad-case-$(1)-unmended
+endef
+$(foreach case,$(BRIDGE_CASES),$(eval $(call bridge_case_targets,$(case))))
+
+check-case-bridge: $(foreach case,$(BRIDGE_CASES),check-case-$(case)-top check-case-$(case)-a1)
+bad-case-bridge-unmended: $(addprefix bad-case-,$(addsuffix -unmended,$(BRIDGE_CASES)))
+
+.PHONY: check-case-bridge bad-case-bridge-unmended

@@ -1596,8 +1596,102 @@ def budget_irq(offsets=SAME_CYCLE_OFFSETS):
     return c
 
 
+# clk stops in ns after the address phase of the access that they cut. The
+# window is two clk cycles wide for SPARE and eight for a slice register.
+WRITE_STOPS = range(8, 12)
+SLICE_STOPS = (9, 13)
+
+
+def held_access(c, first, second, stop_ns, reset_first):
+    """An access cut by hresetn with clk stopped, and a transfer in the first cycle after the release."""
+    c.wait_hclk(4)
+    c.emit("abg", *first)
+
+    # the first hclk edge waited for is the address phase itself
+    if reset_first:
+        c.wait_hclk(2)
+        c.emit("hrst", 0)
+        c.wait_hclk(1)
+    else:
+        c.wait_hclk(3)
+    if stop_ns > 8:
+        c.emit("delay", (stop_ns - 8) * 1000)
+    c.emit("clkrun", 0)
+    if not reset_first:
+        c.emit("hrst", 0)
+    c.emit("ajoin", 4)
+    c.wait_hclk(6)
+
+    c.emit("hrst", 1)
+    c.emit("abg", *second)
+    c.wait_hclk(30)
+    c.emit("pending", 1)
+    c.emit("clkrun", 1)
+
+
+def bridge_stale_answer(write_stops=WRITE_STOPS, slice_stops=SLICE_STOPS):
+    c = Case("bridge_stale_answer", limit_us=40)
+    c.reset()
+
+    # hresetn with clk stopped, then a write
+    for reset_first in (False, True):
+        for stop_ns in write_stops:
+            c.wr(SPARE, 0x5100 + stop_ns)
+            value = 0x5200 + stop_ns
+            held_access(c, (1, SPARE, 0x5A5A), (1, SPARE, value), stop_ns, reset_first)
+            c.emit("ajoin", 1 << c.expect_write(SPARE, value))
+            c.rd(SPARE)
+
+    # then a read. The testbench checks only the response of a background
+    # read, so the cut access is a write that the slice refuses, and a stale
+    # answer shows as ERROR.
+    refused = slice_addr(1, SLICE_ID)
+    for reset_first in (False, True):
+        for stop_ns in slice_stops:
+            c.wr(SPARE, 0x5300 + stop_ns)
+            assert c.expect_write(refused, 0) == ERROR
+            target = refused if reset_first else SPARE
+            held_access(c, (1, refused, 0), (0, target, 0), stop_ns, reset_first)
+            c.emit("ajoin", 1)
+            c.rd(SPARE)
+            c.srd(1, SLICE_ID)
+    return c
+
+
+def bridge_reset_clk_stop(rst_stops=range(3), read_delays=(3, 6)):
+    c = Case("bridge_reset_clk_stop", limit_us=40)
+    c.reset()
+
+    # clk stopped while the clk domain leaves rst_n
+    for stop_clk in rst_stops:
+        for delay in read_delays:
+            c.rst(0)
+            c.wait_clk(20)
+            c.rst(1)
+            if stop_clk:
+                c.wait_clk(stop_clk)
+            c.emit("clkrun", 0)
+            c.wait_hclk(delay)
+            c.emit("abg", 0, SPARE, 0)
+            c.wait_hclk(30)
+            c.emit("clkrun", 1)
+
+            # answered within 40 hclk cycles of the restart
+            c.wait_hclk(40)
+            c.emit("pending", 0)
+
+            # hresetn ends a hung read, so that the next sub-case still runs
+            c.emit("hrst", 0)
+            c.emit("ajoin", 3)
+            c.wait_hclk(6)
+            c.emit("hrst", 1)
+            c.rd(SPARE)
+            c.poll(HSTATUS, 1, 0, 20)
+    return c
+
+
 CASES = [workload, coalesce, density, records, collisions, maps, clk_reset, ahb_reset, band, repair,
-         budget_passes, budget_irq]
+         budget_passes, budget_irq, bridge_stale_answer, bridge_reset_clk_stop]
 
 
 def main(names):

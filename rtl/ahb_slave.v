@@ -58,10 +58,9 @@ module ahb_slave (
   wire [31:0] local_data = id_read ? 32'hC5A0_0001 : {30'd0, bridge_busy, clk_reset_seen};
   wire [31:0] held_data = held_id ? 32'hC5A0_0001 : {30'd0, bridge_busy, clk_reset_seen};
 
-  // after hresetn every transfer waits until the bridge is out of reset with
-  // its acknowledge low, because a stale acknowledge could answer it. The
-  // bridge reset comes two edges after this one, so the bridge must first be
-  // seen busy.
+  // after hresetn every transfer waits until the bridge is out of reset and
+  // idle, because a stale answer could answer it. The bridge reset comes two
+  // edges after this one, so the bridge must first be seen busy.
   wire open_bridge = settled | (busy_seen & ~bridge_busy);
 
   assign bridge_start = (state == LAUNCH) & bridge_ready;

@@ -38,6 +38,7 @@ module cfg_bridge (
   reg [31:0] request_wdata;
   reg        refused;
   wire       acknowledge_seen;
+  wire       armed_seen;
 
   // clk side
   reg [1:0]  clk_state;
@@ -57,6 +58,12 @@ module cfg_bridge (
     .clk (clk),
     .d   (request),
     .q   (request_seen)
+  );
+
+  bit_sync u_armed_sync (
+    .clk (hclk),
+    .d   (armed),
+    .q   (armed_seen)
   );
 
   // with clk stopped the acknowledge can stay high, and accesses are then
@@ -91,8 +98,10 @@ module cfg_bridge (
             request <= 1'b0;
           end
         end
+        // a low acknowledge alone does not show the clk side idle: with clk
+        // stopped it may still hold an access from before a reset
         RETURN: begin
-          if (~acknowledge_seen)
+          if (~acknowledge_seen & armed_seen)
             hclk_state <= IDLE;
         end
         default: begin
@@ -112,14 +121,15 @@ module cfg_bridge (
 
   // the clk side takes a request only after it has seen request low. A
   // request left high across a reset then never runs, and the answer to a
-  // request withdrawn meanwhile is dropped.
+  // request withdrawn meanwhile is dropped. Reset keeps armed where request
+  // is already low, so that the hclk side can leave RETURN during a reset.
   wire accept = (clk_state == WAITING) & request_seen & armed;
   wire withdrawn = armed | ~request_seen;
 
   always @(posedge clk)
     if (clk_reset) begin
       clk_state <= WAITING;
-      armed <= 1'b0;
+      armed <= ~request_seen;
       acknowledge <= 1'b0;
       host_req <= 1'b0;
     end else begin

@@ -60,7 +60,18 @@ module reset_sync (
 
   assign clk_reset = synchronized[0];
   assign bridge_reset = synchronized[1];
-  assign clk_reset_seen = synchronized[2];
+
+  // rst_n alone is released before the clk domain is, which with clk stopped
+  // may be never, so the hclk side also sees the clk domain's own reset
+  wire clk_reset_held;
+
+  bit_sync u_clk_reset_sync (
+    .clk (hclk),
+    .d   (clk_reset),
+    .q   (clk_reset_held)
+  );
+
+  assign clk_reset_seen = synchronized[2] | clk_reset_held;
 
   // per slice, placed near its rst_n pin
   always @(posedge clk)

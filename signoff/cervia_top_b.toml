@@ -160,8 +160,13 @@ reason = "asserted asynchronously and released through the reset synchronizers o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge"]
-reason = "four-phase request and acknowledge of the configuration bridge"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "u_cfg_bridge.armed"]
+reason = "four-phase request and acknowledge of the configuration bridge, and the clk side's flag that it has seen the request low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.g_domain[0].second"]
+reason = "the clk domain's synchronized reset, which the hclk side sees as well as rst_n until the clk domain has left reset"
 
 [[crossing]]
 scheme = "synchroniser"

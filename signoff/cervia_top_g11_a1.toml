@@ -1,15 +1,15 @@
 include = "signoff/cervia_top_g11_a1.limits.toml"
 design = "designs/cervia_top_g11_a1.json"
 
-# release 1.2 laid on new cells beside release 1.1's routed top, every layer
-# changed; the grade's limits hold. The grade's slice views can be pointed
-# elsewhere by -D slice_views=DIR.
+# the grade's top with the repair-budget interrupt, laid out anew in the
+# grade's outline with its pins; the grade's limits hold. The grade's slice
+# views can be pointed elsewhere by -D slice_views=DIR.
 [vars]
 slice_views = "build/g11/cervia_slice"
 
 [files]
 synth = "build/g11_m1/cervia_top/synth/cervia_top.v"
-def = "build/g11_a1/cervia_top/7_patch.def"
+def = "build/g11_a1/cervia_top/7_spares.def"
 gds = "build/g11_a1/cervia_top/cervia_top.gds"
 
 [[mode]]
@@ -154,8 +154,13 @@ reason = "asserted asynchronously and released through the reset synchronizers o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge"]
-reason = "four-phase request and acknowledge of the configuration bridge"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "u_cfg_bridge.armed"]
+reason = "four-phase request and acknowledge of the configuration bridge, and the clk side's flag that it has seen the request low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.g_domain[0].second"]
+reason = "the clk domain's synchronized reset, which the hclk side sees as well as rst_n until the clk domain has left reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -178,11 +183,9 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave takes every burst beat as a single transfer and has no protected or locked resources, as AHB-Lite allows; HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the slave decodes a transfer from HTRANS[1] alone"
 
-# Release 1.1's cells and places stay; the patch adds 24 cells and the two new
-# flops on clk leaves of the top, and the reach plan adds its clusters, each
-# with one flop (index 12) whose clock pin is tied off until a change uses it.
+# a drop-in for release 1.1's top: the same ports, pins, pin order and
+# outline, every cell and wire laid anew
 [frozen]
 start = "build/g11/cervia_top/6_route.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_top_regs.irq_status[2]$_DFF_P_", "u_top_regs.irq_enable[2]$_DFFE_PP_", "spare_*_12"]
-reason = "release 1.2 adds IRQ_ENABLE[2] and IRQ_STATUS[2], two flops on existing leaves of the clk tree, and the spare flops of the reach plan's clusters (spare_N_12, N from 8), which the check counts as clock-tree cells"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the shipped top replaces release 1.1's in the chip, so its ports, pins, pin order and outline must stay those of the grade's top; its logic differs by the repair-budget interrupt and is laid out anew"

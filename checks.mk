@@ -263,8 +263,8 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 	  --new-arrivals tests/cases/arrivals_late.txt,^FAIL mean clock arrival clk at fast)
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals bad-patch-no-spare \
-  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof
+  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals \
+  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof bad-case-bridge-unmended
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure
@@ -275,10 +275,10 @@ SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia
   $(REVISION_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
   check-frozen-top-b check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
-  check-flat-timing-g11 check-grade-targets check-gds-released $(REVISION_CHECKS)
+  check-flat-timing-g11 check-grade-targets check-gds-released check-case-bridge $(REVISION_CHECKS)
 
 signoff:
-	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) $(dir $(DIR_cervia_top_g11_a1_logic)) \
+	rm -rf $(BUILD)/cervia_slice $(BUILD)/cervia_top $(ECO_BUILD) $(GRADE_BUILD) $(M1_BUILD) $(dir $(DIR_cervia_top_g11_a1)) \
 	  $(CHECK_DIR) $(HANDOFF) \
 	  $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_CONFIGS))
 	@mkdir -p $(CHECK_DIR)

@@ -16,6 +16,21 @@ SDC_SUFFIX_b := _b
 SDC_SUFFIX_g11 :=
 SDC_INFIX_g11 := _g11
 
+# The shipped top (set a1) has a build tree without a slice. Its own settings
+# time it on the grade's slice, so its views take those settings and wait for
+# that slice's abstract. Its slice is the grade's, unchanged.
+LAYOUT_a1 := $(BUILD)/g11_a1
+SLICE_LAYOUT_a1 := $(GRADE_BUILD)
+FINAL_a1 := 7_spares
+SDC_SUFFIX_a1 :=
+SDC_INFIX_a1 := _g11
+CONFIG_a1 := cervia_top_g11_a1
+SETTINGS_a1 := flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11/setup.tcl
+
+# a set's settings for a level, and the build tree of the slice its top is timed on
+handoff_config = $(or $(CONFIG_$(1)),$(2)$(SDC_INFIX_$(1)))
+handoff_slice_layout = $(or $(SLICE_LAYOUT_$(1)),$(LAYOUT_$(1)))
+
 # one file a corner: $(call corner_files,PREFIX,SUFFIX)
 corner_files = $(foreach corner,$(SLICE_CORNERS),$(1)_$(corner)$(2))
 
@@ -38,12 +53,12 @@ $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc: constraints/$(2)$(SDC_INFIX_$(1))_func.s
 	  $(if $(SDC_SUFFIX_$(1)),grep -v '^source ' constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc;) } > $$@
 
 $$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(FINAL_$(1)).odb $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc \
-  flow/lib/handoff.tcl $(FLOW_COMMON) flow/$(2)/setup.tcl \
-  $(if $(filter cervia_top,$(2)),$(LAYOUT_$(1))/cervia_slice/abstract.done)
+  flow/lib/handoff.tcl $(FLOW_COMMON) flow/$(2)/setup.tcl $(SETTINGS_$(1)) \
+  $(if $(filter cervia_top,$(2)),$(call handoff_slice_layout,$(1))/cervia_slice/abstract.done)
 	@echo "$(2) stepping $(1) views"
 	@mkdir -p $(3)
 	@for corner in $(SLICE_CORNERS); do \
-	  LEVEL=$(2) CONFIG=$(2)$(SDC_INFIX_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
 	    CORNER=$$$$corner SDC_FILE=$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log; exit 1; }; \
@@ -53,7 +68,7 @@ $$(HANDOFF_SDCS_$(1)_$(2)) &: $$(HANDOFF_VIEWS_$(1)_$(2)) flow/lib/handoff_sdc.t
   $(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(SDC_INFIX_$(1))_$(mode).sdc constraints/$(2)_$(mode)$(SDC_SUFFIX_$(1)).sdc)
 	@echo "$(2) stepping $(1) constraints"
 	@for mode in $(HANDOFF_MODES); do \
-	  LEVEL=$(2) CONFIG=$(2)$(SDC_INFIX_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
 	    MODE=$$$$mode SDC_FILE=constraints/$(2)$(SDC_INFIX_$(1))_$$$${mode}$(SDC_SUFFIX_$(1)).sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log; exit 1; }; \
@@ -74,11 +89,22 @@ endef
 
 $(foreach stepping,a b g11,$(eval $(call handoff_slice_views,$(stepping),$(HANDOFF)/$(stepping)/cervia_slice)))
 
+# the shipped top, and the grade's slice as set g11 hands it off
+$(eval $(call handoff_level,a1,cervia_top,$(HANDOFF)/a1/cervia_top))
+
+HANDOFF_SLICE_a1 := $(patsubst $(HANDOFF)/g11/%,$(HANDOFF)/a1/%,$(filter $(HANDOFF)/g11/cervia_slice/%,$(HANDOFF_FILES_g11)))
+HANDOFF_FILES_a1 += $(HANDOFF_SLICE_a1)
+
+$(HANDOFF_SLICE_a1): $(HANDOFF)/a1/cervia_slice/%: $(HANDOFF)/g11/cervia_slice/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 handoff-a: $(HANDOFF_FILES_a)
 handoff-b: $(HANDOFF_FILES_b)
 handoff-g11: $(HANDOFF_FILES_g11)
-handoff: handoff-a handoff-b handoff-g11
+handoff-a1: $(HANDOFF_FILES_a1)
+handoff: handoff-a handoff-b handoff-g11 handoff-a1
 
 all: slice-gds top-gds slice-eco-gds top-eco-gds g11 handoff
 
-.PHONY: all handoff handoff-a handoff-b handoff-g11
+.PHONY: all handoff handoff-a handoff-b handoff-g11 handoff-a1

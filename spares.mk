@@ -1,6 +1,6 @@
-# The top's spare cells placed by reach: the plan of release 1.2's full mask
-# set, made from a query of release 1.1's routed top, and the reach check on
-# routed tops and on the slice.
+# The top's spare cells placed by reach: the plan of the full mask set, made
+# from a query of its routed top, and the reach check on routed tops and on
+# the slice.
 SPARE_LIBS := $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,RVT LVT SLVT, \
   $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_2*.lib*)))
 spare_masters = $(addsuffix _ASAP7_75t_R,TIELOx1 $(shell sed -n 's/^set spare_plan_$(1) {\(.*\)}/\1/p' flow/cervia_top_g11_a1/setup.tcl))
@@ -17,25 +17,13 @@ $(3)/$(4).spares.tsv: $(3)/$(4).odb $(SPARE_QUERY_INPUTS)
 	@mv $$@.tmp $$@
 endef
 $(eval $(call spare_query,cervia_top,cervia_top_g11,$(DIR_cervia_top_g11),6_route,$(SDC_cervia_top_g11)))
-$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1),7_patch,$(SDC_cervia_top_g11)))
+$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1),6_route,$(SDC_cervia_top_g11)))
+$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1),7_spares,$(SDC_cervia_top_g11)))
 $(eval $(call spare_query,cervia_slice,cervia_slice_g11,$(DIR_cervia_slice_g11),6_route,$(SDC_cervia_slice_g11)))
 
-# The plan is made on the revision's logic as laid out without spares, so
-# that the nets that the interrupt taps are planned at their final load.
-DIR_cervia_top_g11_a1_logic := $(BUILD)/g11_a1_logic/cervia_top
-$(DIR_cervia_top_g11_a1_logic)/7_patch.sum: $(DIR_cervia_top_g11)/6_route.odb FORCE
-	$(call update_sum,$(PATCH_INPUTS) flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11_a1/patch.tcl)
-
-$(DIR_cervia_top_g11_a1_logic)/7_patch.odb: $(DIR_cervia_top_g11_a1_logic)/7_patch.sum
-	@echo "cervia_top_g11_a1 7_patch without spares"
-	@cp $(DIR_cervia_top_g11)/6_route.odb $(@D)/6_route.odb
-	@PATCH_WITHOUT_SPARES=1 LEVEL=cervia_top CONFIG=cervia_top_g11_a1 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(@D) \
-	  SDC_FILE=$(SDC_cervia_top_g11) $(PNR) flow/lib/patch.tcl > $(@D)/7_patch.log 2>&1 \
-	  || { grep -h "^STOP\|^reach" $(@D)/7_patch.record; tail -5 $(@D)/7_patch.log; exit 1; }
-$(eval $(call spare_query,cervia_top,cervia_top_g11_a1,$(DIR_cervia_top_g11_a1_logic),7_patch,$(SDC_cervia_top_g11)))
-
-# the plan: clusters numbered on from release 1.1's eight
-$(DIR_cervia_top_g11_a1)/spare_plan.txt: $(DIR_cervia_top_g11_a1_logic)/7_patch.spares.tsv flow/lib/spare_reach.py \
+# The plan is made on the routed top without the plan's clusters, with its
+# clusters numbered on from release 1.1's eight.
+$(DIR_cervia_top_g11_a1)/spare_plan.txt: $(DIR_cervia_top_g11_a1)/6_route.spares.tsv flow/lib/spare_reach.py \
   flow/cervia_top_g11_a1/setup.tcl
 	@mkdir -p $(@D)
 	@echo "cervia_top_g11_a1 spare plan"
@@ -52,7 +40,7 @@ spare-plan: $(DIR_cervia_top_g11_a1)/spare_plan.txt
 # at the hold buffer's net4512; the slice's result is recorded, not judged
 SPARE_CHECK = $(SPARE_REACH) check --liberty $(SPARE_LIBS) --released-clusters 0 1 2 3 4 5 6 7
 
-check-spare-reach-a1: $(DIR_cervia_top_g11_a1)/7_patch.spares.tsv
+check-spare-reach-a1: $(DIR_cervia_top_g11_a1)/7_spares.spares.tsv
 	$(call run_check,$@,$(SPARE_CHECK) --query $<,^spare reach|^cover)
 
 bad-spare-reach-1.1: bad-spare-reach-1.1-budget bad-spare-reach-1.1-hold
@@ -74,8 +62,8 @@ record-spare-reach-slice: $(DIR_cervia_slice_g11)/6_route.spares.tsv
   record-spare-reach-slice
 
 # the top with the plan's clusters lit (release 1.1's eight in grey)
-$(DIR_cervia_top_g11_a1)/spares.png: $(DIR_cervia_top_g11_a1)/7_patch.odb flow/lib/patch_picture.py
-	klayout -zz -r flow/lib/patch_picture.py -rd def_file=$(DIR_cervia_top_g11_a1)/7_patch.def -rd lefs="$(CELL_LEFS)" \
+$(DIR_cervia_top_g11_a1)/spares.png: $(DIR_cervia_top_g11_a1)/7_spares.odb flow/lib/patch_picture.py
+	klayout -zz -r flow/lib/patch_picture.py -rd def_file=$(DIR_cervia_top_g11_a1)/7_spares.def -rd lefs="$(CELL_LEFS)" \
 	  -rd nets=/dev/null -rd cells="spare_[89]_* spare_[1-9][0-9]_* spare_1[0-9][0-9]_*" -rd window="0 0 680 140" \
 	  -rd out=$@ > $@.log 2>&1 || { tail $@.log; exit 1; }
 

@@ -1,0 +1,1 @@
+source flow/cervia_top_g11/pdn.tcl

@@ -107,8 +107,8 @@ equiv-cervia_top_g11_m1-routed: $(M1_TOP_SYNTH_DIR)/cervia_top.v $(M1_BUILD)/cer
 	NETLIST=$(M1_BUILD)/cervia_top/7_route.v BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" \
 	  EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
 
-equiv-cervia_top_g11_a1-routed: $(M1_TOP_SYNTH_DIR)/cervia_top.v $(BUILD)/g11_a1/cervia_top/7_patch.v
-	NETLIST=$(BUILD)/g11_a1/cervia_top/7_patch.v BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" \
+equiv-cervia_top_g11_a1-routed: $(M1_TOP_SYNTH_DIR)/cervia_top.v $(BUILD)/g11_a1/cervia_top/7_spares.v
+	NETLIST=$(BUILD)/g11_a1/cervia_top/7_spares.v BUILD=$(M1_BUILD) LIB_DIR=$(LIB_DIR) REVISION=rtl_m1 SYNTH="$(SYNTH)" \
 	  EQUIV="$(EQUIV)" tools/equiv.sh cervia_top
 
 tools-parameters:

@@ -208,7 +208,10 @@ Address map
    * - 0x004
      - ``HSTATUS``
      - RO
-     - [0] ``clk`` domain in reset; [1] bridge busy
+     - [0] ``clk`` domain in reset (see Reset of one domain alone); [1] bridge
+       busy: set while the bridge is in reset and from the request of a
+       bridged access, clear once the bridge sees its ``clk`` side idle, a few
+       ``hclk`` cycles after the response
 
 Top registers
 ~~~~~~~~~~~~~
@@ -261,8 +264,10 @@ Top registers
    * - 0x134
      - ``IRQ_STATUS``
      - RW1C
-     - [0] solver done, [1] solver error (slice error or table full), [2]
-       repair budget exceeded (from release 1.2)
+     - [0] solver done, [1] solver error (set when a slice error stops a
+       pass, and at the end of every pass that leaves the table full, even
+       with nothing left unplaced), [2] repair budget exceeded (from release
+       1.2)
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in
 both. Reset values are zero except where stated. A write to a read-only
@@ -328,7 +333,9 @@ The solver runs on ``clk``, once a band, on command. A pass first writes
 ``HOLD`` = 1 to slices 0 to 3 in order; the write is refused by a slice whose
 capture is enabled, whose pipeline is not idle or which is sweeping. It then
 reads its memory words, slice by slice in ascending order and word by word in
-ascending address, and finally writes ``HOLD`` = 0 to every slice that it set.
+ascending address, and finally writes ``HOLD`` = 0 to every slice that
+accepted its ``HOLD`` = 1 write, including a slice whose hold software had set
+before the pass.
 
 - Row pass: for each of the 128 row words, a row repair is found when the
   uncorrectable count is greater than ``spare_cols``.
@@ -358,14 +365,15 @@ kind holds the repairs counted before the stop (0 for the slices not yet
 read), and the budget bits of its kind are recomputed from those counts.
 
 A table clear writes zero to the 256 entries, sets ``NEXT_FREE`` to 0 and
-clears ``SOLVER_STATUS[6]``. It does not touch the slices. While the solver is
-busy, AHB accesses to the slice windows end with ERROR.
+clears ``SOLVER_STATUS[2]`` and ``[6]``. It does not touch the slices. While
+the solver is busy, AHB accesses to the slice windows end with ERROR.
 
 Slice registers
 ---------------
 
 Each slice has its own register space, reached through the top at its window
-or, for the slice level alone, through its ``cfg`` port. Word addresses are
+or, for the slice level alone, through its ``cfg`` port. Over AHB, an access
+that the slice answers with ``cfg_err`` ends with ERROR. Word addresses are
 ``cfg_addr`` values; the AHB byte address is the window base plus four times
 the word address.
 
@@ -563,8 +571,9 @@ or more. Codes merge as follows, in any order and grouping:
      - 0x40
 
 State word ``{row[6:0], group[5:3]}`` holds codeword ``group[2:0]`` at bits
-``8*group[2:0] + 7`` to ``8*group[2:0]``. When no drop counter is non-zero,
-the state memory equals the merge of every applied beat since the last sweep.
+``8*group[2:0] + 7`` to ``8*group[2:0]``. When no beat was dropped by the
+coalescing buffer since the last sweep, the state memory equals the merge of
+every applied beat since the last sweep.
 
 A codeword whose state changes to 0x40 in a merge is an *event*. A codeword
 gives at most one event between sweeps, so the events equal the codewords that
@@ -581,17 +590,18 @@ Each event:
   bits 63:26 are 0;
 - queues a fail record.
 
-When no drop counter is non-zero, the tally and row memories equal these
-figures over every event since the last band clear, in any order of events.
+When no increment was dropped since the last band clear, the tally and row
+memories equal these figures over every event since the last band clear, in
+any order of events.
 A full pending-increment queue drops the increment and counts it. A full
 record queue drops the record and counts it. Which increments or records are
 dropped under overload depends on timing and is not specified; the counts are
 exact, and a record is never duplicated.
 
 Rates: with read bursts of four beats (one codeword pair, one tag address
-with ``beat`` 0 to 3) on every cycle, any fail pattern and any order of
-bursts, nothing is dropped except records. Traffic outside this contract is
-processed, and any loss is counted.
+with ``beat`` 0 to 3 in any order) on every cycle, any fail pattern and any
+order of bursts, nothing is dropped except records. Traffic outside this
+contract is processed, and any loss is counted.
 
 Sweep and band clear
 ~~~~~~~~~~~~~~~~~~~~
@@ -650,23 +660,36 @@ Reset of one domain alone
 ``rst_n`` low: the slices and the top's ``clk`` logic are reset, beats are
 ignored, and ``pf_valid`` and ``rec_valid`` are 0. Reset registers take their
 values at the ``clk`` edges while the reset is seen, so ``clk`` must run for
-them to act. The ``hclk`` domain sees ``rst_n`` through its own synchronizer,
-even with ``clk`` stopped: ``HSTATUS[0]`` is set, every access that needs the
-``clk`` domain ends with ERROR, and a request already in the bridge is
-abandoned. After the release the bridge first waits for its acknowledge to
-fall, so a stale request never runs. Registers of the ``hclk`` domain keep
-their values.
+them to act. ``HSTATUS[0]`` is the OR of two signals: ``rst_n`` through a
+reset synchronizer of the ``hclk`` domain, which asserts asynchronously and so
+is seen even with ``clk`` stopped, and the ``clk`` domain's own synchronized
+reset, carried into ``hclk`` by a two-stage synchronizer. Because ``clk``
+must run while ``rst_n`` is low (Cervia-RA integration notes, Resets),
+``HSTATUS[0]`` is set from ``rst_n`` low until the ``clk`` domain itself has
+left reset, even if ``clk`` stops just after the release. While it is set, every access that needs the ``clk`` domain
+ends with ERROR, and a request already in the bridge is abandoned. Registers
+of the ``hclk`` domain keep their values.
+
+The bridge sees its ``clk`` side idle when the acknowledge is low and the
+``clk`` side has seen the request low since it last took one. After a reset of
+either domain, and after every access, the bridge raises no new request until
+it sees its ``clk`` side idle, so the answer to an access from before a reset
+never answers a new one.
 
 ``hresetn`` low: the AHB slave and the bridge's ``hclk`` side are reset and
 ``ahb_hreadyout`` is high. The ``clk`` side finishes a request in flight and
-discards its answer. Capture, pass/fail and records go on. The AHB slave takes
-``hresetn`` as a synchronous reset, so a transfer in the first cycle after the
-release is registered. Every transfer, to ``hclk`` registers too, is then held
-with wait states until the bridge has left reset and its acknowledge is low,
-so a stale acknowledge never answers a new request.
+discards its answer. A request still in the bridge's synchronizer may also
+run, so a write cut by ``hresetn`` may take effect. Capture, pass/fail and
+records go on. The AHB slave takes ``hresetn`` as a synchronous reset, so a
+transfer in the first cycle after the release is registered. Every transfer, to ``hclk`` registers too, is then held
+with wait states until the bridge has left reset and sees its ``clk`` side
+idle. With ``clk`` stopped, this ends as soon as the bridge has left reset if
+the ``clk`` side held no access from before the reset, so ``TOP_ID`` and
+``HSTATUS`` are answered with ``clk`` stopped. If the ``clk`` side still held
+such an access, every transfer waits until ``clk`` runs.
 
-With ``clk`` stopped and ``rst_n`` high, accesses that need the ``clk``
-domain wait, and after ``hresetn`` every access waits, until ``clk`` runs.
+With ``clk`` stopped and ``rst_n`` high, accesses that need the ``clk`` domain
+wait until ``clk`` runs.
 
 After ``rst_n``, the state memories are unswept (``STATUS[5]``), the tally and
 row memories are uncleared (``STATUS[6]``) and the repair table is uncleared
@@ -726,9 +749,14 @@ the capture budget no path. Clock, scan and test inputs are not registered.
 
 Configuration port: the master raises ``cfg_req`` for one cycle with the
 other request signals valid in that cycle, and raises no new request before
-``cfg_ack``. The slice answers each request with exactly one ``cfg_ack``
-pulse, with ``cfg_err`` and ``cfg_rdata`` valid in that cycle, after at least
-three cycles. In every other cycle ``cfg_err`` and ``cfg_rdata`` are 0.
+``cfg_ack``. The next request may come in the cycle of ``cfg_ack``. A request
+must not come before the second rising edge of ``clk`` at which ``rst_n`` is
+high at the port. The slice registers ``rst_n`` at the port, so a request at
+the first such edge finds its logic still in reset and gets no ``cfg_ack``.
+The top never requests that early. The slice answers each request with
+exactly one ``cfg_ack`` pulse, with ``cfg_err`` and ``cfg_rdata`` valid in
+that cycle, after at least three cycles. In every other cycle ``cfg_err`` and
+``cfg_rdata`` are 0.
 
 Record credits: a credit seen at the slice's input register at edge ``t``
 takes the head of the record queue, if there is one, and the slice's output

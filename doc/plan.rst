@@ -272,8 +272,10 @@ every four cycles, any fail pattern and any order of bursts:
 Traffic outside this contract, such as a new state word on each beat, is
 still processed. Four banks give two read-modify-writes a cycle against the
 one needed, but a run of new words to one bank, or events on each beat, can
-fill the coalescing buffer or a queue. Such a loss is counted and flagged,
-and the memories are exact whenever the drop counters read zero.
+fill the coalescing buffer or a queue. Such a loss is counted and flagged.
+The state memory is exact when no beat was dropped by the coalescing buffer
+since the last sweep, and the tally and row memories when no increment was
+dropped since the last band clear.
 
 Records are a diagnostic log. A slice gets a credit at most every fourth cycle
 (Record link), while a burst can bring two events, so records can drop under
@@ -311,7 +313,8 @@ Units
    * - ``reset_sync``
      - both
      - three reset synchronizers (wrapper), each followed by two ordinary
-       flip-flops
+       flip-flops, and a two-stage synchronizer (wrapper) of the ``clk``
+       domain's reset into ``hclk``
    * - ``ahb_slave``
      - ``hclk``
      - AHB-Lite slave, 32-bit, OKAY and ERROR responses, ``hclk`` registers
@@ -397,10 +400,15 @@ An AHB access to a ``clk``-domain register, the repair table or a slice window
 raises the bridge's request, with the request words held stable until the
 acknowledge returns. The ``clk`` side runs the access on ``top_regs`` or on the
 slice's ``cfg`` port, stores the answer and raises the acknowledge, and the
-``hclk`` side completes the transfer. The ``hclk`` side raises a request only
-while its synchronized acknowledge is low. This holds after either reset, so
-an acknowledge of an access from before a reset cannot be taken as the
-answer to a new one.
+``hclk`` side completes the transfer. The ``clk`` side takes a request only
+once it has seen the request low since it took the last one, which a flag
+(``armed``) records. After every access, and after a reset of either domain,
+the ``hclk`` side raises no new request until it sees the ``clk`` side idle:
+the synchronized acknowledge low and the synchronized ``armed`` high. A low
+acknowledge alone does not show this, since with ``clk`` stopped the ``clk``
+side may still hold an access from before a reset. An acknowledge of an
+access from before a reset therefore cannot be taken as the answer to a new
+one.
 
 Solver
 ~~~~~~
@@ -417,9 +425,10 @@ accesses to the table end with ERROR.
 
 To place a repair, the solver reads the entry at its next-free pointer and
 writes only an entry that reads zero, so entries written earlier over AHB are
-kept. A full table, or a ``cfg_err`` from a slice, stops the pass with a
-status bit, and repairs not placed are counted. The table clear is a separate
-command and is not tied to a sweep.
+kept. A ``cfg_err`` from a slice stops the pass with a status bit. A full
+table only stops placing: the pass goes on, counts the repairs not placed, and
+counts every repair against the budget, placed or not. The table clear is a
+separate command and is not tied to a sweep.
 
 This is first-pass must-repair. A repair that becomes necessary only once the
 spare rows are used (the iterated analysis) needs the column list of each row,
@@ -491,7 +500,8 @@ take a synchronous reset, and only the synchronizers use an asynchronous pin.
      - the top's ``clk`` logic and the four slices' ``rst_n`` ports
    * - ``rst_n`` into ``hclk``
      - ``hclk``
-     - ``HSTATUS[0]`` and the bridge's refusal of ``clk``-domain accesses
+     - ``HSTATUS[0]`` and the bridge's refusal of ``clk``-domain accesses,
+       together with the ``clk`` domain's reset (below)
    * - ``hresetn``
      - ``hclk``
      - the bridge's ``hclk`` side
@@ -504,11 +514,19 @@ and the clock must run for a reset to act. In the slice, ``rst_n`` is
 registered at the port like the other north inputs and then fans out to the
 reset registers.
 
+The ``hclk`` domain's view of the ``clk`` domain's reset is the OR of the
+``rst_n`` synchronizer into ``hclk`` and the ``clk`` domain's own reset,
+carried into ``hclk`` by a two-stage synchronizer. The first sees ``rst_n``
+even with ``clk`` stopped, but is released before the ``clk`` domain leaves
+reset, which needs ``clk`` to run. The second holds the view from the time
+that the ``clk`` domain has taken the reset until it has left it.
+
 The AHB slave takes ``hresetn`` itself, which AHB-Lite releases synchronously
 to ``hclk``, as a timed synchronous reset with the AHB input budget. A
 transfer in the first cycle after the release is therefore registered. The
 bridge's ``hclk`` side leaves reset a few cycles later, through its
-synchronizer, and the slave holds such a transfer with wait states until then.
+synchronizer, and the slave holds such a transfer with wait states until then
+and until the bridge sees its ``clk`` side idle (Configuration bridge).
 
 What each reset alone does at the ports is given in Cervia-RA interface, Reset
 of one domain alone. In short, with ``rst_n`` low the slices and the top's

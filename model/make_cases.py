@@ -1629,8 +1629,88 @@ def held_access(c, first, second, stop_ns, reset_first):
     c.emit("clkrun", 1)
 
 
+# hclk rises at 2.37 ns modulo 4 under the default offset, and clk keeps the
+# 0.5 ns grid of the testbench across a stop. A restart a set time after an
+# hclk falling edge puts the clk rising edges a set gap after those of hclk.
+PHASE_GAPS_PS = (130, 630)
+
+# last clk edge before the stop, in ns from the one that can first capture the
+# request: not captured, first synchronizer stage, second stage, taken
+WITHDRAWN_EDGES = range(-1, 3)
+
+# clk stops in ns after the edge at which the clk side takes a slice access
+BRIEF_RUN_STOPS = range(7)
+
+
+def restart_clk(c, gap_ps):
+    """Starts a stopped clk 1 ns plus the gap after the hclk falling edge waited for."""
+    c.emit("delay", gap_ps + 750)
+    c.emit("clkrun", 1)
+
+
+def set_phase(c, gap_ps):
+    c.emit("clkrun", 0)
+    c.wait_hclk(1)
+    restart_clk(c, gap_ps)
+
+
+def cut_access(c, first, gap_ps, last_edge):
+    """Starts the first access and cuts it by hresetn with clk stopped after last_edge."""
+    set_phase(c, gap_ps)
+    c.wait_hclk(4)
+    c.emit("abg", *first)
+
+    # the request rises 6 ns after the address phase and meets a clk edge
+    # gap_ps later. clk is stopped while low, before the next edge, and
+    # hresetn falls once the request is up.
+    stop_ps = 2750 + gap_ps + 1000 * last_edge
+    c.wait_hclk(2)
+    c.emit("delay", stop_ps)
+    c.emit("clkrun", 0)
+    if stop_ps < 2250:
+        c.emit("delay", 2250 - stop_ps)
+    c.emit("hrst", 0)
+    c.emit("ajoin", 4)
+    c.wait_hclk(6)
+    c.emit("hrst", 1)
+
+
+def withdrawn_request(c, first, second, gap_ps, last_edge, raise_cycles):
+    """A request withdrawn by hresetn in the clk side's synchronizer, and the next one after the restart."""
+    cut_access(c, first, gap_ps, last_edge)
+
+    # the second request rises at the hclk edge raise_cycles after the
+    # first clk edge of the restart, or later if the clk side still holds
+    # the first access
+    c.wait_hclk(8)
+    if raise_cycles == 0:
+        c.emit("abg", *second)
+    c.wait_hclk(1)
+    if raise_cycles == 1:
+        c.emit("abg", *second)
+    restart_clk(c, gap_ps)
+    if raise_cycles == 2:
+        c.wait_hclk(1)
+        c.emit("abg", *second)
+
+
+def brief_clk_run(c, first, second, gap_ps, stop_ns):
+    """clk runs three cycles while the clk side still holds an access from before hresetn."""
+    cut_access(c, first, gap_ps, 2 + stop_ns)
+    c.emit("abg", *second)
+    c.wait_hclk(50)
+    c.emit("pending", 1)
+
+    restart_clk(c, gap_ps)
+    c.wait_clk(3)
+    c.emit("clkrun", 0)
+    c.wait_hclk(25)
+    c.emit("pending", 1)
+    restart_clk(c, gap_ps)
+
+
 def bridge_stale_answer(write_stops=WRITE_STOPS, slice_stops=SLICE_STOPS):
-    c = Case("bridge_stale_answer", limit_us=40)
+    c = Case("bridge_stale_answer", limit_us=60)
     c.reset()
 
     # hresetn with clk stopped, then a write
@@ -1655,6 +1735,54 @@ def bridge_stale_answer(write_stops=WRITE_STOPS, slice_stops=SLICE_STOPS):
             c.emit("ajoin", 1)
             c.rd(SPARE)
             c.srd(1, SLICE_ID)
+
+    # a request withdrawn by hresetn while clk is stopped, then a new one.
+    # The cut write to SPARE may or may not land, so only the later value
+    # is checked.
+    for gap_ps in PHASE_GAPS_PS:
+        for last_edge in WITHDRAWN_EDGES:
+            for raise_cycles in range(3):
+                number = (gap_ps // 100) << 8 | (last_edge + 1) << 4 | raise_cycles
+
+                c.wr(SPARE, 0x6000 | number)
+                value = 0x7000 | number
+                withdrawn_request(c, (1, SPARE, 0x5A5A), (1, SPARE, value), gap_ps, last_edge, raise_cycles)
+                c.emit("ajoin", 1 << c.expect_write(SPARE, value))
+                c.rd(SPARE)
+
+                withdrawn_request(c, (1, refused, 0), (0, SPARE, 0), gap_ps, last_edge, raise_cycles)
+                c.emit("ajoin", 1)
+                c.rd(SPARE)
+
+                value = 0x7800 | number
+                withdrawn_request(c, (1, refused, 0), (1, SPARE, value), gap_ps, last_edge, raise_cycles)
+                c.emit("ajoin", 1 << c.expect_write(SPARE, value))
+                c.rd(SPARE)
+                c.srd(1, SLICE_ID)
+
+    # clk runs three cycles between hresetn and the restart, while the slice
+    # still works on the cut access. The answers of the cut accesses differ
+    # from those of the held ones.
+    refused_next = slice_addr(2, SLICE_ID)
+    assert c.expect_write(refused_next, 0) == ERROR
+    for gap_ps in PHASE_GAPS_PS:
+        for stop_ns in BRIEF_RUN_STOPS:
+            number = (gap_ps // 100) << 8 | stop_ns
+
+            c.wr(SPARE, 0x8000 | number)
+            value = 0x9000 | number
+            brief_clk_run(c, (1, refused, 0), (1, SPARE, value), gap_ps, stop_ns)
+            c.emit("ajoin", 1 << c.expect_write(SPARE, value))
+            c.rd(SPARE)
+
+            brief_clk_run(c, (1, refused, 0), (0, SPARE, 0), gap_ps, stop_ns)
+            c.emit("ajoin", 1)
+            c.rd(SPARE)
+
+            brief_clk_run(c, (0, slice_addr(1, STATUS), 0), (1, refused_next, 0), gap_ps, stop_ns)
+            c.emit("ajoin", 1 << ERROR)
+            c.srd(2, SLICE_ID)
+            c.rd(SPARE)
     return c
 
 

@@ -99,9 +99,11 @@ module cfg_bridge (
           end
         end
         // a low acknowledge alone does not show the clk side idle: with clk
-        // stopped it may still hold an access from before a reset
+        // stopped it may still hold an access from before a reset. A clk
+        // domain seen in reset drops its access, and is seen so until it
+        // has left reset.
         RETURN: begin
-          if (~acknowledge_seen & armed_seen)
+          if (~acknowledge_seen & (armed_seen | clk_reset_seen))
             hclk_state <= IDLE;
         end
         default: begin
@@ -121,15 +123,14 @@ module cfg_bridge (
 
   // the clk side takes a request only after it has seen request low. A
   // request left high across a reset then never runs, and the answer to a
-  // request withdrawn meanwhile is dropped. Reset keeps armed where request
-  // is already low, so that the hclk side can leave RETURN during a reset.
+  // request withdrawn meanwhile is dropped.
   wire accept = (clk_state == WAITING) & request_seen & armed;
   wire withdrawn = armed | ~request_seen;
 
   always @(posedge clk)
     if (clk_reset) begin
       clk_state <= WAITING;
-      armed <= ~request_seen;
+      armed <= 1'b0;
       acknowledge <= 1'b0;
       host_req <= 1'b0;
     end else begin

@@ -85,7 +85,7 @@ endef
 
 $(eval $(call abstract,cervia_slice))
 
-TOP_FLOORPLAN := flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/lib/scan_swap.tcl flow/ball_order.tcl \
+TOP_FLOORPLAN := flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/cervia_top/released_pins.txt flow/lib/scan_swap.tcl flow/ball_order.tcl \
   $(BUILD)/cervia_slice/abstract.sum
 
 $(eval $(call stage,cervia_top,1_floorplan,floorplan,$(TOP_FLOORPLAN)))

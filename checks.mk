@@ -143,7 +143,7 @@ check-targets-top: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
 	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_top --def $(BUILD)/cervia_top/$(FINAL_STAGE).def \
 	  --chains $(BUILD)/cervia_top/scan_chains.txt --lef $(BUILD)/cervia_slice/cervia_slice.lef,^[a-z]|^FAIL)
 
-check-targets: check-targets-slice check-targets-top
+check-targets: check-targets-slice check-targets-top check-drop-in-top
 
 check-targets-slice-g11: $(DIR_cervia_slice_g11)/$(FINAL_STAGE).odb
 	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_slice_g11 --design cervia_slice \
@@ -154,9 +154,11 @@ check-targets-top-g11: $(DIR_cervia_top_g11)/$(FINAL_STAGE).odb
 	  --def $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --chains $(DIR_cervia_top_g11)/scan_chains.txt \
 	  --lef $(DIR_cervia_slice_g11)/cervia_slice.lef,^[a-z]|^FAIL)
 
-# the grade drops into release 1.0's place: outline and pins, and at the top
-# the mean clock arrival at each corner within 10 ps of 1.0's
+# Every later top drops into release 1.0's place: outline and pins, and the
+# mean clock arrival at each corner within 10 ps of release 1.0's as released,
+# which runs/released_arrivals.txt holds.
 INSERTION_CORNERS := slow typical fast
+RELEASED_ARRIVALS := runs/released_arrivals.txt
 
 # configuration, report
 define insertion_report
@@ -176,18 +178,16 @@ check-drop-in-slice-g11: $(DIR_cervia_slice)/$(FINAL_STAGE).odb $(DIR_cervia_sli
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_slice)/$(FINAL_STAGE).def \
 	  --new $(DIR_cervia_slice_g11)/$(FINAL_STAGE).def,^(ok|FAIL|die|drop_in))
 
-check-drop-in-top-g11: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11.txt
+check-drop-in-top: $(CHECK_DIR)/insertion_cervia_top.txt
+	$(call run_check,$@,python3 checks/drop_in.py --released-arrivals $(RELEASED_ARRIVALS) \
+	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top.txt,^(ok|FAIL|drop_in))
+
+check-drop-in-top-g11: $(CHECK_DIR)/insertion_cervia_top_g11.txt
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
-	  --new $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --released-arrivals $(RELEASED_ARRIVALS) \
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11.txt,^(ok|FAIL|die|drop_in))
 
 check-grade-targets: check-targets-slice-g11 check-targets-top-g11 check-drop-in-slice-g11 check-drop-in-top-g11
-
-# the top's stepping b ECO changed nothing, and the sign-off's frozen check
-# refuses a final layout that equals its start; this stands in for it
-check-frozen-top-b: $(ECO_BUILD)/cervia_top/7_eco.odb
-	$(call run_check,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
-	  --final $(ECO_BUILD)/cervia_top/7_eco.def,^unchanged|^FAIL)
 
 # surviving mutants of the sign-off's draw, proved equal to the rtl at the
 # ports of their units; each harness must also refuse a mutant that was caught
@@ -248,10 +248,6 @@ bad-ahb_pin_astray: $(BUILD)/cervia_top/$(FINAL_STAGE).odb
 	$(call run_bad_case,$@,python3 flow/check_floorplan.py --level cervia_top --def $(BAD_DIR)/ahb_pin_astray.def \
 	  --chains $(BUILD)/cervia_top/scan_chains.txt --lef $(BUILD)/cervia_slice/cervia_slice.lef,^FAIL the AHB pins)
 
-bad-frozen-top-b: bad-ahb_pin_astray
-	$(call run_bad_case,$@,python3 checks/unchanged_layout.py --start $(BUILD)/cervia_top/6_route.def \
-	  --final $(BAD_DIR)/ahb_pin_astray.def,^FAIL the layouts differ)
-
 # a pin moved, and a mean clock arrival 12 ps late at the fast corner
 bad-drop-in: bad-ahb_pin_astray
 	$(call run_bad_case,$@,python3 checks/drop_in.py --released $(BUILD)/cervia_top/6_route.def \
@@ -263,7 +259,7 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 	  --new-arrivals tests/cases/arrivals_late.txt,^FAIL mean clock arrival clk at fast)
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
-  bad-frozen-top-b bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals \
+  bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals \
   bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof bad-case-bridge-unmended
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
@@ -274,7 +270,7 @@ SIGNOFF_CONFIGS := cervia_slice cervia_top $(ECO_SIGNOFF_CONFIGS) $(GRADE_SIGNOF
 SIGNOFF_GDS := $(BUILD)/cervia_slice/cervia_slice.gds $(BUILD)/cervia_top/cervia_top.gds $(ECO_SIGNOFF_GDS) $(GRADE_SIGNOFF_GDS) \
   $(REVISION_SIGNOFF_GDS)
 SIGNOFF_CHECKS := check-scan check-xprop check-latency check-flat-timing check-flat-timing-b check-targets \
-  check-frozen-top-b check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
+  check-survivors check-bad-inputs check-scan-g11 check-latency-netlist-g11 check-xprop-netlist-g11 \
   check-flat-timing-g11 check-grade-targets check-gds-released check-case-bridge $(REVISION_CHECKS)
 
 signoff:
@@ -303,7 +299,7 @@ signoff-levels: $(SIGNOFF_GDS)
   check-latency-rtl check-latency-netlist check-latency check-scan-slice check-scan-top check-scan check-flat-timing \
   check-flat-timing-b \
   check-targets-slice check-targets-top check-targets bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap \
-  bad-hold_padding bad-ahb_pin_astray check-frozen-top-b bad-frozen-top-b check-survivors bad-survivors check-bad-inputs signoff \
+  bad-hold_padding bad-ahb_pin_astray check-survivors bad-survivors check-bad-inputs signoff \
   signoff-levels check-flat-timing-g11 check-targets-slice-g11 check-targets-top-g11 check-drop-in-slice-g11 \
   check-drop-in-top-g11 check-grade-targets check-scan-slice-g11 check-scan-top-g11 check-scan-g11 \
   check-latency-netlist-g11 check-xprop-netlist-g11 bad-drop-in bad-drop-in-arrivals

@@ -21,7 +21,7 @@ GRADE_FLOORPLAN := flow/lib/outline.tcl flow/lib/spares.tcl flow/lib/scan_swap.t
 SLICE_G11_FLOORPLAN := flow/cervia_slice_g11/floorplan.tcl flow/cervia_slice_g11/pdn.tcl \
   flow/cervia_slice/floorplan.tcl flow/cervia_slice/pdn.tcl $(GRADE_FLOORPLAN) $(RELEASED_SLICE_VIEW)
 TOP_G11_FLOORPLAN := flow/cervia_top_g11/floorplan.tcl flow/cervia_top_g11/pdn.tcl \
-  flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl $(GRADE_FLOORPLAN) $(RELEASED_TOP_VIEW) \
+  flow/cervia_top/floorplan.tcl flow/cervia_top/pdn.tcl flow/cervia_top/released_pins.txt $(GRADE_FLOORPLAN) $(RELEASED_TOP_VIEW) \
   $(DIR_cervia_slice_g11)/abstract.sum
 
 $(eval $(call stage,cervia_slice_g11,1_floorplan,floorplan,$(SLICE_G11_FLOORPLAN)))

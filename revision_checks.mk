@@ -72,9 +72,9 @@ $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt: $(DIR_cervia_top_g11_a1)/7_spares.
 	    $(PNR) checks/insertion_delay.tcl > $@.$$corner.log 2>&1 || { tail -20 $@.$$corner.log; rm -f $@; exit 1; }; \
 	done
 
-check-drop-in-top-a1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt
+check-drop-in-top-a1: $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
-	  --new $(DIR_cervia_top_g11_a1)/7_spares.def --released-arrivals $(CHECK_DIR)/insertion_cervia_top.txt \
+	  --new $(DIR_cervia_top_g11_a1)/7_spares.def --released-arrivals $(RELEASED_ARRIVALS) \
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11_a1.txt,^(ok|FAIL|die|drop_in))
 
 .PHONY: check-flat-timing-a1 check-scan-a1 check-latency-netlist-a1 check-xprop-netlist-a1 check-drop-in-top-a1

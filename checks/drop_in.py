@@ -52,8 +52,8 @@ def read_arrivals(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--released", required=True, help="DEF of the released layout")
-    parser.add_argument("--new", required=True, help="DEF of the new layout")
+    parser.add_argument("--released", help="DEF of the released layout")
+    parser.add_argument("--new", help="DEF of the new layout")
     parser.add_argument("--released-arrivals", help="'corner clock ps' lines of the released layout")
     parser.add_argument("--new-arrivals", help="the same of the new layout")
     parser.add_argument("--bound-ps", type=float, default=10.0, help="largest shift of the mean arrival")
@@ -66,22 +66,29 @@ def main():
             print(f"FAIL no such file: {path}")
             return 1
 
-    released_die, released = read_pins(args.released)
-    new_die, new = read_pins(args.new)
-    if not released or released_die is None:
-        print(f"FAIL no die or pins in {args.released}")
+    if bool(args.released) != bool(args.new):
+        print("FAIL die and pins need both layouts")
         return 1
-    if new_die != released_die:
-        print(f"FAIL the die is {new_die}, released {released_die}")
-        failures += 1
-    lost = sorted(set(released) - set(new))
-    added = sorted(set(new) - set(released))
-    moved = sorted(name for name in set(released) & set(new) if released[name] != new[name])
-    for label, names in (("lost", lost), ("added", added), ("moved or reshaped", moved)):
-        if names:
-            print(f"FAIL pins {label}: {len(names)}, such as {', '.join(names[:4])}")
+    if not (args.released or args.released_arrivals):
+        print("FAIL nothing to compare")
+        return 1
+    if args.released:
+        released_die, released = read_pins(args.released)
+        new_die, new = read_pins(args.new)
+        if not released or released_die is None:
+            print(f"FAIL no die or pins in {args.released}")
+            return 1
+        if new_die != released_die:
+            print(f"FAIL the die is {new_die}, released {released_die}")
             failures += 1
-    print(f"die and {len(released) - len(moved) - len(lost)} of {len(released)} signal pins as released")
+        lost = sorted(set(released) - set(new))
+        added = sorted(set(new) - set(released))
+        moved = sorted(name for name in set(released) & set(new) if released[name] != new[name])
+        for label, names in (("lost", lost), ("added", added), ("moved or reshaped", moved)):
+            if names:
+                print(f"FAIL pins {label}: {len(names)}, such as {', '.join(names[:4])}")
+                failures += 1
+        print(f"die and {len(released) - len(moved) - len(lost)} of {len(released)} signal pins as released")
 
     if args.released_arrivals or args.new_arrivals:
         if not (args.released_arrivals and args.new_arrivals):

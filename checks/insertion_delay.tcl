@@ -14,8 +14,10 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     error "no clock arrival for $clock at $corner"
   }
   set mids {}
+  # the kit's memories are not flagged as macros in their Liberty
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
       lappend mids [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     }
   }

@@ -88,34 +88,39 @@ dict for {index x} $slice_x {
   }
 }
 
-# pass/fail in the channel between slices 1 and 2, the record stream at the west end
-set channel_centre [expr {[dict get $slice_x 2] - ($slice_step - $slice_width) / 2}]
-set_io_pin_constraint -pin_names {pf_valid pf_fail} \
-  -region bottom:[expr {$channel_centre - 3}]-[expr {$channel_centre + 3}]
-set record_pins {rec_valid rec_ready}
-for {set bit 0} {$bit < 64} {incr bit} {
-  lappend record_pins "rec_data\[$bit\]"
-}
-set_io_pin_constraint -pin_names $record_pins -region bottom:0-[expr {$core_left + $west_zone}]
-
-# the rest north, clk at the centre. The AHB port keeps one window west of
-# clk, its pins that the slave does not read included; left free, the pin
-# placer would put those where it finds room, far from the bus.
+# clk at the centre of the north edge
 place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-set ahb_pins {}
-set north {}
+
+# Every other pin stands where release 1.0's pin placer put it, which later
+# layouts keep so that each drops into release 1.0's place in the chip:
+# pass/fail in 6 um of the channel between slices 1 and 2, the record stream
+# south within the west zone, the AHB port and hclk and hresetn in one window
+# west of clk (its unread pins too, which the placer would otherwise have put
+# far from the bus), and the rest north.
+set table [open flow/cervia_top/released_pins.txt]
+set released_pins [split [read $table] \n]
+close $table
+foreach line $released_pins {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer x0 y0 x1 y1
+  if {[string match cap* $name] || $name eq "clk"} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "the released pin $name is not a port"
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+}
 foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[string match ahb_* $name] || $name in {hclk hresetn}} {
-    lappend ahb_pins $name
-  } elseif {![string match cap* $name] && $name ni $record_pins && $name ni {pf_valid pf_fail clk}} {
-    lappend north $name
+  if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] == 0} {
+    error "no place for the pin [$port getName]"
   }
 }
-set_io_pin_constraint -pin_names $ahb_pins \
-  -region top:[expr {$die_width / 2 - $ahb_window_east - $ahb_window_width}]-[expr {$die_width / 2 - $ahb_window_east}]
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
 
 # and its pins
 if {[info exists released_view]} {

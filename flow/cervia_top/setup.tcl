@@ -35,3 +35,13 @@ set scan_domains {clk {16 17 18} hclk {19}}
 
 # clock tree
 set memory_masters {fakeregfile_128x64 fakeram7_256x32}
+
+# Every port budget counts from the mean clock arrival at the registers, which
+# must stay within 10 ps of release 1.0's at each corner in every later
+# layout, since each replaces release 1.0's top in the chip. The stock tree
+# moved by up to 43 ps between placements. A tree of BUFx8 and larger comes
+# out earlier, and delay at each root then brings the mean arrival as placed
+# to release 1.0's at both corners (measured on release 1.0's tree stage, as
+# the sign-off's port budgets count it).
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_arrival_target {clk {slow 487.4 fast 265.4} hclk {slow 86.5 fast 45.6}}

@@ -5,16 +5,6 @@ source flow/cervia_top/setup.tcl
 # floorplan: the outline and pins of release 1.0's top, from its hand-off abstract
 set released_view [file dirname [file dirname $build_dir]]/handoff/a/cervia_top/cervia_top.lef
 
-# Clock tree: every port budget counts from the mean clock arrival at the
-# registers, which must stay within 10 ps of release 1.0's at each corner.
-# The stock tree came out 40 ps later than 1.0's, with BUFx4 stages on its way
-# to the west zone. A tree of BUFx8 and larger comes out earlier, and a delay
-# at each root then brings the mean arrival as placed to release 1.0's at
-# both corners (measured on 1.0's tree stage, as the sign-off's port budgets
-# count it).
-set clock_buffers {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_arrival_target {clk {slow 487.4 fast 265.4} hclk {slow 86.5 fast 45.6}}
-
 # scan chains walk back north, so that each ends near its scan_out pin
 set scan_return 1
 

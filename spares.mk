@@ -24,7 +24,7 @@ $(eval $(call spare_query,cervia_slice,cervia_slice_g11,$(DIR_cervia_slice_g11),
 # The plan is made on the routed top without the plan's clusters, with its
 # clusters numbered on from release 1.1's eight.
 $(DIR_cervia_top_g11_a1)/spare_plan.txt: $(DIR_cervia_top_g11_a1)/6_route.spares.tsv flow/lib/spare_reach.py \
-  flow/cervia_top_g11_a1/setup.tcl
+  flow/cervia_top_g11_a1/setup.tcl spares.mk
 	@mkdir -p $(@D)
 	@echo "cervia_top_g11_a1 spare plan"
 	@$(SPARE_REACH) plan --query $< --liberty $(SPARE_LIBS) --masters $(call spare_masters,cluster) \
@@ -36,8 +36,9 @@ $(DIR_cervia_top_g11_a1)/spare_plan.txt: $(DIR_cervia_top_g11_a1)/6_route.spares
 
 spare-plan: $(DIR_cervia_top_g11_a1)/spare_plan.txt
 
-# release 1.2's top must pass; release 1.1's fails at the budget-bit flops and
-# at the hold buffer's net4512; the slice's result is recorded, not judged
+# the shipped top must pass; the grade's top, on release 1.1's spares, fails
+# at the budget-bit flops and at read-path nets driven by hold buffers; the
+# slice's result is recorded, not judged
 SPARE_CHECK = $(SPARE_REACH) check --liberty $(SPARE_LIBS) --released-clusters 0 1 2 3 4 5 6 7
 
 check-spare-reach-a1: $(DIR_cervia_top_g11_a1)/7_spares.spares.tsv
@@ -49,7 +50,7 @@ bad-spare-reach-1.1-budget: $(DIR_cervia_top_g11)/6_route.spares.tsv
 	$(call run_bad_case,$@,$(SPARE_CHECK) --query $<,^MISS .*u_solver.(row|column)_over)
 
 bad-spare-reach-1.1-hold: $(DIR_cervia_top_g11)/6_route.spares.tsv
-	$(call run_bad_case,$@,$(SPARE_CHECK) --query $<,^MISS .* net4512 .rebuffer)
+	$(call run_bad_case,$@,$(SPARE_CHECK) --query $<,^MISS +read path .*HB1xp67)
 
 record-spare-reach-slice: $(DIR_cervia_slice_g11)/6_route.spares.tsv
 	@mkdir -p $(CHECK_DIR)

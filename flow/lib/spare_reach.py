@@ -591,15 +591,31 @@ def plan(arguments):
     print(f"plan: {len(required)} required nets, {int(uncovered.sum())} beyond release 1.1's spare buffers")
 
     # Tap points, hardest net first: of the free places within its reach, the
-    # one that covers most nets still uncovered.
+    # one that covers most nets still uncovered. A net with no free place
+    # inside the margin takes one within its whole reach, and a net with none
+    # there stays uncovered.
+    full_reaches = numpy.array([lengths[name] for name in required])
     chosen = []
+    unplaced = numpy.zeros(len(required), dtype=bool)
     for index in numpy.argsort(reaches, kind="stable"):
         if not uncovered[index]:
             continue
-        near = numpy.flatnonzero(taps.open & (numpy.abs(taps.points - drivers[index]).sum(axis=1) <= reaches[index]))
+        distances = numpy.abs(taps.points - drivers[index]).sum(axis=1)
+        near = numpy.flatnonzero(taps.open & (distances <= reaches[index]))
         if not len(near):
-            print(f"plan: no free place within {reaches[index]:.1f} um of {required[index]} ({kinds[required[index]]})")
+            near = numpy.flatnonzero(taps.open & (distances <= full_reaches[index]))
+            if len(near):
+                best = int(near[int(distances[near].argmin())])
+                taps.take(best, kinds_of_places)
+                chosen.append(("tap", best))
+                uncovered &= numpy.abs(drivers - taps.points[best]).sum(axis=1) > reaches
+                uncovered[index] = False
+                print(f"plan: {required[index]} ({kinds[required[index]]}) tapped {distances[best]:.1f} um away, "
+                      f"inside its reach of {full_reaches[index]:.1f} um but not its margin")
+                continue
+            print(f"plan: no free place within {full_reaches[index]:.1f} um of {required[index]} ({kinds[required[index]]})")
             uncovered[index] = False
+            unplaced[index] = True
             continue
         distance = numpy.abs(taps.points[near][:, None, :] - drivers[None, uncovered, :]).sum(axis=2)
         gains = (distance <= reaches[None, uncovered]).sum(axis=1)
@@ -720,7 +736,7 @@ def plan(arguments):
     counts = {kind: sum(1 for chosen_kind, _ in chosen if chosen_kind == kind) for kind in ("full", "tap", "hop")}
     cells = counts["full"] * len(full.masters) + counts["tap"] * len(taps.masters) + counts["hop"] * len(hops.masters)
     print(f"plan: {len(chosen)} clusters ({counts['full']} full, {counts['tap']} tap, {counts['hop']} hop), {cells} cells, "
-          f"{int(uncovered.sum())} required nets left uncovered")
+          f"{int(uncovered.sum() + unplaced.sum())} required nets left uncovered")
     return 0
 
 

@@ -38,12 +38,6 @@ in tests/cases on which it must fail.
        sides and ball order, the AHB pins' window, channels between
        slices, chains, routing layers, SLVT share and hold-buffer share
      - the final DEF of each level
-   * - ``check-frozen-top-b``
-     - the top's stepping B layout is line for line stepping A's routed
-       layout, so that every frozen item holds; it stands in for the
-       sign-off's frozen check, which refuses a final layout equal to its
-       start (signoff/pending), and fails on any difference
-     - the routed DEF of stepping A and the ECO's DEF of stepping B, top
    * - ``check-grade-targets``
      - the 1.1 GHz grade: the targets of ``check-targets`` at each level, its
        spare cells (share of the cell area, at least the settings' clearance
@@ -58,34 +52,37 @@ in tests/cases on which it must fail.
      - the checks of the same names above, on the grade
      - the grade's final and synthesized netlists, its sign-off's netlists
        and parasitics, and its constraints
+   * - ``check-case-bridge``, ``bad-case-bridge-unmended``
+     - the bridge's cases (``bridge_stale_answer``,
+       ``bridge_reset_clk_stop``) pass, and each fails on the bridge and
+       reset synchronizers of releases 1.0 to 1.2, which
+       tests/cases/bridge_unmended.patch restores in a copy of the RTL
+     - the RTL of the top and of the shipped top
    * - ``check-cases-m1``, ``bad-cases-m1-on-1.1``
-     - release 1.2's own bench cases (``budget_passes``, ``budget_irq``)
-       pass on the revision, and each fails on release 1.1, which lacks the
-       bit
-     - the revision's RTL and its routed netlist on new cells; release 1.1's
-       RTL and routed netlist, each with the grade's slices
+     - the interrupt's bench cases (``budget_passes``, ``budget_irq``)
+       pass on the shipped top, and each fails on release 1.1, which lacks
+       the bit
+     - the shipped top's RTL and routed netlist; release 1.1's RTL and the
+       routed netlist of the grade's top, each with the grade's slices
    * - ``check-revision-mutants``
-     - each of 18 edits of the revision's new logic (tests/cases/
+     - each of 18 edits of the interrupt's logic (tests/cases/
        revision_mutants.txt) makes one of those cases fail, except one
        listed with the reason why no case can catch it, which must survive
-     - the revision's RTL, one edit a run
+     - the shipped top's RTL, one edit a run
    * - ``check-scan-a1``, ``check-latency-netlist-a1``,
        ``check-xprop-netlist-a1``, ``check-flat-timing-a1``,
-       ``check-drop-in-top-a1``, ``check-drop-in-top-m1``
-     - the grade's checks of the same names, on release 1.2
-     - the routed netlist and database of each revision, with the grade's
-       slices
-   * - ``bad-patch-no-spare``
-     - the patch stops with a message on a gate that no spare cell provides
-     - release 1.1's routed top and a patch with an XNOR2 gate
+       ``check-drop-in-top-a1``
+     - the grade's checks of the same names, on the shipped top
+     - its final netlist and database, with the grade's slices
    * - ``check-spare-reach-a1``, ``bad-spare-reach-1.1``
      - every register output, solver net, decode, reset and read-path net
        has a spare buffer's input within its driver's reach at 75 ps and SS,
        unless its reach is under 1.5 um (listed); each new spare flop has a
        leaf of its clock in reach within 60 ps and the leaf's hold; clusters
        hop within their buffers' reach (Cervia-RA plan, Spare plan by reach)
-     - release 1.2's routed top; release 1.1's routed top must fail at the
-       budget-bit flops and at ``net4512``
+     - the shipped top's final database; the grade's routed top, on
+       release 1.1's clusters, must fail at the budget-bit flops and at the
+       read-path nets that hold buffers drive
    * - ``record-spare-reach-slice``
      - the same rule, recorded and not judged, since the slice's spares are
        not changed; only a run that gives no verdict fails
@@ -95,10 +92,11 @@ in tests/cases on which it must fail.
        ``IRQ_STATUS`` nor the interrupt: k-induction over the clk domain of
        the top with four slices' RTL, for ``clk_reset`` pulses of three
        cycles or more; any result but a proof fails
-     - release 1.2's RTL; a false property must give a counterexample
+     - the shipped top's RTL; a false property must give a counterexample
    * - ``check-gds-released``, ``bad-gds-moved-shape``
-     - the GDS of releases 1.0's and 1.1's six configurations, written
-       without timestamps, match the SHA-256 in runs/released_gds.sha256
+     - the GDS of the seven delivered configurations, written without
+       timestamps, match the SHA-256 in runs/released_gds.sha256, which
+       ``make gds-checksums`` writes from a release's whole run
      - the run's layouts; the released slice with one M2 wire moved 4 nm
        must be refused
    * - ``check-survivors``

@@ -16,7 +16,11 @@ the grade's records. Rows F-1 to F-5 come from the review of the plan of
 release 1.2 on a full mask set, with the top's spare cells placed by reach
 (Cervia-RA plan, Spare plan by reach); it read the plan against the
 requirements, the records of releases 1.1 and 1.2, the spare and patch stages
-and the frozen check's rules.
+and the frozen check's rules. Rows B-1 to B-5 come from the review of the
+mended configuration bridge of release 1.3 (Cervia-RA plan, Configuration
+bridge and Resets; Cervia-RA interface, Reset of one domain alone), which
+read the plan, the interface and the integration notes' reset rules against
+the requirements, without the RTL, and worked each case in a cycle model.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +386,58 @@ and the frozen check's rules.
      - ``check-gds-released`` in the whole run, ``bad-gds-moved-shape``
        (one M2 wire moved 4 nm is refused), and the XOR in run record
        Release 1.2.
+   * - B-1
+     - A request is withdrawn by ``hresetn`` while its first synchronizer
+       stage on the ``clk`` side holds it and ``clk`` is stopped. The bridge
+       leaves reset and sees its ``clk`` side idle. When ``clk`` runs, the
+       stale stage makes the ``clk`` side take the old request with the old
+       request words, and the plan did not say what becomes of that
+       access's answer once the next request is raised.
+     - high
+     - The design drops the answer of every access during which the ``clk``
+       side saw the request low, which sets ``armed``, and raises no
+       acknowledge for it, so the next request is taken after it and
+       answered with its own data. The plan and the interface now state
+       that rule. The old access itself may still take effect, as the
+       interface says of a write cut by ``hresetn``.
+     - ``bridge_stale_answer``, sub-cases with the next request raised 0 to
+       2 ``hclk`` cycles after ``clk`` restarts (run record Release 1.3).
+   * - B-2
+     - A slice access is taken, ``clk`` stops, ``hresetn`` comes, ``clk``
+       runs for three cycles and stops again. The ``clk`` side sees the
+       request low and sets ``armed`` while the access still runs, so the
+       bridge raises the next request, and the old access ends after it.
+     - high
+     - The same rule: the old access ends without an acknowledge, and the
+       ``clk`` side then takes the new request. Text only.
+     - ``bridge_stale_answer``, sub-cases with ``clk`` running three cycles
+       between two stops (run record Release 1.3).
+   * - B-3
+     - ``hresetn`` falls during the data phase of a write to the ``clk``
+       domain. The AHB slave is reset at the edge that ends the data phase,
+       while the bridge's ``hclk`` side leaves its idle state on that edge
+       and launches the write with the ``HWDATA`` that it samples there.
+     - low
+     - None in the design, since a mend would be a change beyond the
+       bridge's two faults. The interface states that such a write may take
+       effect with that data. Listed in the README as a weakness.
+     - Not tested.
+   * - B-4
+     - With ``clk`` stopped just after the ``rst_n`` release, the interface
+       said both that ``HSTATUS[0]`` stays set, so accesses end with ERROR,
+       and that accesses wait until ``clk`` runs.
+     - low
+     - The waiting rule now applies with ``HSTATUS[0]`` clear. Text only.
+     - ``bridge_reset_clk_stop`` accepts either outcome and bounds the wait.
+   * - B-5
+     - The requirements ask for an access in the first cycle after each
+       reset ends, and the interface gave no end of the ``clk`` domain's
+       reset as seen from AHB.
+     - low
+     - That end is ``HSTATUS[0]`` clearing, now stated in the interface.
+     - ``clk_reset`` writes in the first cycle after each release (taken or
+       refused), polls ``HSTATUS[0]`` until it clears and then reads the
+       ``clk`` domain.
 
 
 The lesser points of that review went into the plan as well. The new term

@@ -670,11 +670,17 @@ left reset, even if ``clk`` stops just after the release. While it is set, every
 ends with ERROR, and a request already in the bridge is abandoned. Registers
 of the ``hclk`` domain keep their values.
 
-The bridge sees its ``clk`` side idle when the acknowledge is low and the
-``clk`` side has seen the request low since it last took one. After a reset of
-either domain, and after every access, the bridge raises no new request until
-it sees its ``clk`` side idle, so the answer to an access from before a reset
+The bridge sees its ``clk`` side idle when the acknowledge is low and either
+the ``clk`` side has seen the request low since it last took one or
+``HSTATUS[0]`` is set. An access
+during which the ``clk`` side sees the request low is finished, but its
+answer is dropped and it raises no acknowledge. After a reset of either
+domain, and after every access, the bridge raises no new request until it
+sees its ``clk`` side idle, so the answer to an access from before a reset
 never answers a new one.
+
+The ``clk`` domain's reset ends, as seen from AHB, when ``HSTATUS[0]``
+clears, and the first access after that is taken as any other.
 
 ``hresetn`` low: the AHB slave and the bridge's ``hclk`` side are reset and
 ``ahb_hreadyout`` is high. The ``clk`` side finishes a request in flight and
@@ -688,8 +694,8 @@ the ``clk`` side held no access from before the reset, so ``TOP_ID`` and
 ``HSTATUS`` are answered with ``clk`` stopped. If the ``clk`` side still held
 such an access, every transfer waits until ``clk`` runs.
 
-With ``clk`` stopped and ``rst_n`` high, accesses that need the ``clk`` domain
-wait until ``clk`` runs.
+With ``clk`` stopped, ``rst_n`` high and ``HSTATUS[0]`` clear, accesses that
+need the ``clk`` domain wait until ``clk`` runs.
 
 After ``rst_n``, the state memories are unswept (``STATUS[5]``), the tally and
 row memories are uncleared (``STATUS[6]``) and the repair table is uncleared

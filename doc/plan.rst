@@ -398,17 +398,19 @@ Configuration bridge
 
 An AHB access to a ``clk``-domain register, the repair table or a slice window
 raises the bridge's request, with the request words held stable until the
-acknowledge returns. The ``clk`` side runs the access on ``top_regs`` or on the
-slice's ``cfg`` port, stores the answer and raises the acknowledge, and the
-``hclk`` side completes the transfer. The ``clk`` side takes a request only
-once it has seen the request low since it took the last one, which a flag
-(``armed``) records. After every access, and after a reset of either domain,
-the ``hclk`` side raises no new request until it sees the ``clk`` side idle:
-the synchronized acknowledge low and the synchronized ``armed`` high. A low
-acknowledge alone does not show this, since with ``clk`` stopped the ``clk``
-side may still hold an access from before a reset. An acknowledge of an
-access from before a reset therefore cannot be taken as the answer to a new
-one.
+acknowledge returns. The ``clk`` side runs the access on ``top_regs`` or on
+the slice's ``cfg`` port, stores the answer and raises the acknowledge, and
+the ``hclk`` side completes the transfer. The ``clk`` side takes a request
+only once it has seen the request low since it took the last one, which a flag
+(``armed``) records. An access during which it sees the request low is
+finished without an acknowledge, and its answer is dropped. After every
+access, and after a reset of either domain, the ``hclk`` side raises no new
+request until it sees the ``clk`` side idle: the synchronized acknowledge low
+and either the synchronized ``armed`` high or the ``clk`` domain seen in
+reset, which drops any access. A low acknowledge alone does not show
+this, since with ``clk`` stopped the ``clk`` side may still hold an access
+from before a reset. An acknowledge of an access from before a reset therefore
+cannot be taken as the answer to a new one.
 
 Solver
 ~~~~~~

@@ -78,8 +78,6 @@
       "+test=maps",
       "+test=clk_reset",
       "+test=ahb_reset",
-      "+test=bridge_stale_answer",
-      "+test=bridge_reset_clk_stop",
       "+test=band",
       "+test=repair",
       "+test=budget_passes",

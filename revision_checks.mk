@@ -51,7 +51,7 @@ endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_a1_target,$(mode),$(corner)))))
 check-flat-timing-a1: check-flat_g11_a1-func-SS check-flat_g11_a1-func-FF check-flat_g11_a1-shift-SS check-flat_g11_a1-shift-FF
 
-# the two new flops have no scan twin and stay off the chains
+# the shipped top's chains, its two new flops among them
 check-scan-a1: $(A1_NETLIST) $(SCAN_SLICE_G11) $(CELL_MODELS)
 	$(call run_check,$@,python3 checks/scan_shift.py --top cervia_top --chains 20 --netlist $(A1_NETLIST) $(SCAN_SLICE_G11) \
 	  --models $(CELL_MODELS) $(TOP_MACRO_MODELS) --work $(CHECK_DIR)/scan_top_a1 --verilate "$(VERILATE)",^(ok|FAIL) |scan_shift)

@@ -73,3 +73,15 @@ release_1_2_trial_b,7_route,44.2,0.0,6.8,,0,1280
 release_1_2_trial_a_next_plan,7_route,15.1,0.0,6.8,,0,1298
 eighth_whole_signoff_top_g11_m1,signoff,-1510.0,-2153.0,7.2,0,0,1256
 eighth_whole_signoff_top_g11_a1,signoff,39.6,0.0,7.2,0,0,1291
+release_1_3_first_mend_top_g11_a1,6_route,24.5,0.0,7.7,0,0,1266
+release_1_3_first_mend_top_g11,6_route,28.3,0.0,7.6,0,0,1275
+release_1_3_tree_settings_top_g11,6_route,-1.0,-1.0,7.4,0,0,1273
+release_1_3_root_flavour_top_g11,6_route,33.9,0.0,10.0,0,0,1284
+release_1_3_late_tree_left_top_g11,6_route,31.4,0.0,10.0,0,0,1289
+ninth_whole_signoff_slice,signoff,47.1,0.0,9.7,0,0,4362
+ninth_whole_signoff_top,signoff,51.1,0.0,8.9,0,0,1176
+ninth_whole_signoff_slice_b,signoff,47.1,0.0,4.7,0,0,4363
+ninth_whole_signoff_top_b,signoff,51.1,0.0,4.6,0,0,1177
+ninth_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
+ninth_whole_signoff_top_g11,signoff,39.8,0.0,9.9,0,0,1293
+ninth_whole_signoff_top_g11_a1,signoff,58.3,0.0,7.2,0,0,1332

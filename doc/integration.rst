@@ -12,16 +12,44 @@ clock tree and power grid, and either can stand in the chip.
 Deliverables
 ------------
 
-``make`` builds both levels of both steppings to GDS and writes the views
-below into build/handoff/STEPPING/LEVEL, with STEPPING ``a`` or ``b`` and
-LEVEL ``cervia_slice`` or ``cervia_top``. The 1.1 GHz grade's views go to
-build/handoff/g11/LEVEL (Speed grade 1.1), and release 1.1 hands off those
-that ``make signoff`` wrote on a clean checkout of commit ae2c26b (run record
-Sixth whole sign-off from a clean checkout). ``make handoff`` (or ``handoff-a``
-and ``handoff-b`` for one stepping) builds only what the views need. Stepping
-A's views are taken from the routed database, and stepping B's from the
-database after its ECO. Release 1.0 hands off the views that ``make signoff``
-wrote on a clean checkout of commit 8cbb1df (run record Release 1.0).
+``make`` builds every configuration to GDS and writes the views below into
+build/handoff/SET/LEVEL, with LEVEL ``cervia_slice`` or ``cervia_top``. Set
+``a`` and set ``b`` are the two steppings at 1.0 GHz, set ``g11`` the 1.1 GHz
+grade's slice and its top without the repair-budget interrupt, and set
+``a1`` the grade's shipped top with the interrupt, with the grade's slice
+views beside it. ``make handoff`` (or ``handoff-SET`` for one set) builds
+only what the views need. Stepping A's views are taken from the routed
+database, stepping B's from the database after its ECO, and the shipped
+top's from its database after the spare cells are laid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - views
+     - configuration bridge
+   * - 1.0, commit 8cbb1df
+     - sets ``a`` and ``b``, as ``make signoff`` wrote them on a clean
+       checkout of that commit (run record Release 1.0)
+     - the two faults of Release 1.3 below
+   * - 1.1, commit ae2c26b
+     - set ``g11``, as ``make signoff`` wrote it on a clean checkout of that
+       commit (run record Sixth whole sign-off from a clean checkout)
+     - the two faults
+   * - 1.2, commit 7fb4033
+     - none written; its layout is the GDS of ``cervia_top_g11_a1`` from the
+       whole run of that commit, and its outline, pins and port timing are
+       those of release 1.1's top
+     - the two faults
+   * - 1.3, the commit named in the README
+     - sets ``a``, ``b``, ``g11`` and ``a1``, as ``make signoff`` writes them
+       on a clean checkout of that commit (run record Release 1.3)
+     - mended
+
+Each set of release 1.3 replaces the set of the same name, and set ``a1``
+replaces release 1.2's shipped top. The top's LEF is the same file in every
+set of release 1.3, with release 1.0's outline and pins. Its Liberty views
+keep release 1.0's ports and arcs, with the values of each layout.
 
 .. list-table::
    :header-rows: 1
@@ -458,36 +486,46 @@ each level's routed stepping A database, the slice first and then the top on
 the slice's stepping B views. Clock tree, flops, macros, pins and power grid
 are frozen. Stepping A is the routed database before the ECO and stepping B
 the database after it. The figures below are those of the change report that
-each ECO run writes, in the run record Fifth whole sign-off from a clean
-checkout, and are the router's own after extraction.
+each ECO run writes, and are the router's own after extraction: release
+1.0's from the run record Fifth whole sign-off from a clean checkout, and
+release 1.3's top from the run record Release 1.3. Release 1.3's slice is
+release 1.0's, byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``cervia_slice``
-     - ``cervia_top``
+     - ``cervia_top``, release 1.0
+     - ``cervia_top``, release 1.3
    * - standard cells at stepping A
      - 37,128
      - 9,286
+     - 9,893
    * - added, resized, moved
      - 19, 68, 83 (0.46%)
      - none
+     - 10, 12, 0 (0.22%)
    * - hold buffers, share of cell area, stepping A and B
      - 1.98%, 1.98%
      - 1.34%, 1.34%
+     - 3.92%, 3.94%
    * - worst data transition, stepping A and B
      - 106.4 ps, 88.4 ps
      - 81.5 ps, 81.5 ps
+     - 97.0 ps, 92.2 ps
    * - pins over 90 ps, stepping A and B
      - 93, 0
      - 0, 0
+     - 13, 2
    * - setup WNS at SS, stepping A and B
      - +36.8 ps, +36.9 ps
      - +23.1 ps, +23.1 ps
+     - +39.0 ps, +39.0 ps
    * - hold at FF with 10 ps uncertainty, stepping A and B
      - +5.2 ps, +5.2 ps
      - +5.3 ps, +5.3 ps
+     - +3.3 ps, +5.6 ps
 
 The sign-off of the same run reads stepping B's worst data transition as
 87.0 ps in the slice and 80.5 ps in the top, and its hold at 10 ps
@@ -498,8 +536,12 @@ resized cell then stands within 0.97 um of its place, and every moved cell
 within 2.43 um of its routed place; 15 of the moved cells are resized ones
 and 68 are neighbours. The ECO stays within the 4% of changed cells, and both
 steppings within the 8% of hold-buffer area, that the specification allows.
-The top needed no change, so its stepping B layout is its stepping A layout
-around the slices' stepping B layouts.
+Release 1.0's top needed no change, so its stepping B layout was its
+stepping A layout around the slices' stepping B layouts. Release 1.3's top
+takes 10 hold buffers and 12 resized cells. The router's own extraction
+leaves two of its pins at up to 92.2 ps, and the sign-off reads its worst
+data transition as 87.7 ps with no pin over 90 ps, and its hold at 10 ps
+uncertainty as +4.6 ps.
 
 Speed grade 1.1
 ---------------
@@ -622,44 +664,37 @@ the cluster tied. A spare flop's clock input then goes to a leaf net of the
 no repair took them, and the sign-off's structure, equivalence and timing
 checks pass with them in place.
 
-Release 1.2
------------
+Release 1.2 and the shipped top
+-------------------------------
 
 Release 1.2 adds ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]``, repair budget
 exceeded, to the grade's top. Software tells the revisions apart by writing
 1 to ``IRQ_ENABLE[2]`` and reading it back: releases 1.0 and 1.1 read 0
-there, release 1.2 reads 1. ``TOP_ID`` and every other register, port and
-cycle behaviour are those of release 1.1, and the ten locked bench cases pass
-on the revision unchanged.
+there, releases 1.2 and 1.3 read 1. ``TOP_ID`` and every other register,
+port and cycle behaviour are those of release 1.1, and the ten locked bench
+cases pass on the revision unchanged.
 
 The revision was planned as metal only on the top's spare cells
 (``cervia_top_g11_m1``), and that form is not released: the spare cells stand
 too far from the logic that they must tap to meet the 90 ps transition limit
-(Cervia-RA plan, Release 1.2). Its layout shows what the change costs in
-metal: it keeps M6, M7, V5 and V6, the base layers and every cell and place
-of release 1.1, and changes M1 to M5 and V1 to V4 on the patch's nets only,
-but it misses timing and transitions by far. Nothing of it is handed off.
+(Cervia-RA plan, Release 1.2). Nothing of it is handed off.
 
-Release 1.2 is ``cervia_top_g11_a1``, the same logic on new cells, which
-changes every layer and so needs a full mask set. It keeps the outline, every
-pin, every placed cell of release 1.1 and its clock tree, adds 24 cells beside
-the solver and the top's registers and 359 spare cells placed by reach (Spare
-cells of release 1.2 below), and routes again the nets that the patch touches
-and the spares' tie nets. Its two new flops sit on existing leaves of the
-``clk`` tree and are not on a scan chain, which hold the top's 1,350 scan
-flops as in release 1.1. Scan thus neither controls nor observes the two new
-bits, nor the synchronizer stages as before. No hand-off views are written
-for it: its outline, pins and port timing are those of release 1.1's top,
-whose views stand.
+The shipped top is ``cervia_top_g11_a1``, a full mask set. In release 1.3 it
+is laid out from the revision's netlist by the grade's stages, over the
+grade's slices, with release 1.0's pins and outline and its mean clock
+arrival within 10 ps of release 1.0's (Release 1.3 below). Its two new flops
+are scan flops on the top's chains like every other register; the
+synchronizer stages stay off the chains as before. Set ``a1`` holds its
+views.
 
-Spare cells of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells of the shipped top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's top keeps release 1.1's eight clusters (0 to 7) and adds 97,
-numbered 8 to 104, of three kinds (Cervia-RA plan, Spare plan by reach).
+The shipped top keeps the grade's eight clusters (0 to 7) and adds 92,
+numbered 8 to 99, of three kinds (Cervia-RA plan, Spare plan by reach).
 build/g11_a1/cervia_top/spare_plan.rpt lists each one's number, place, row
-orientation and kind, and runs/top_a1_spare_plan.txt holds the plan of the
-release's run.
+orientation and kind, and runs/top_a1_spare_plan.txt holds the plan of
+release 1.3's run.
 
 .. list-table::
    :header-rows: 1
@@ -669,24 +704,23 @@ release's run.
      - cells, west to east (``spare_N_K``, K from 0)
      - where
    * - tap point
-     - 73
+     - 72 (8 to 79)
      - TIELOx1, BUFx2
-     - beside the registers, decodes, reset and read path, most in the
-       solver's and the register block's rows (x 240 to 290 um, y 109 to
-       131 um), some in the channels and beside the record FIFO
+     - 50 in the solver's and the register block's rows (x 230 to 300 um,
+       y above 105 um), the rest along the south edge of the north strip, in
+       the channel between slices 0 and 1 and beside the record FIFO
    * - full cluster
-     - 15
+     - 10 (80 to 89)
      - TIELOx1, NAND2x1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, INVx2,
        XOR2x1, BUFx2, HB1xp67, BUFx6f, DFFHQNx1 (K = 12)
-     - along the south edge of the north strip from x 75 to 489 um, three
-       among the solver and the register block, two in the channels between
-       slices 0 and 1 and between slices 1 and 2, and two at the south-west
-       corner; the two among the AHB slave and the bridge (95 and 94) have an
-       ``hclk`` leaf in reach
+     - three among the solver and the register block, 89 with an ``hclk``
+       leaf in reach; four along the south edge of the north strip from x 174
+       to 491 um; three along the south edge of the die at the west end
    * - hop point
-     - 9
+     - 10 (90 to 99)
      - TIELOx1, BUFx6f
-     - the west column, the south edge and the east half of the strip
+     - the west end, the channel between slices 0 and 1, and the east half of
+       the strip
 
 Every register output, solver net, decode, reset net and read-path net of
 the top's logic has a spare buffer's input within the reach of its driver at
@@ -707,20 +741,87 @@ the check gives. Every input of a cluster is tied to its TIELOx1 through the
 net ``spare_N_low``, every output is open, the cells are fixed and
 don't-touch, and the change cuts only the inputs that it uses off that net.
 M6, M7, V5 and V6 are kept in such a change, and its nets are routed on M1 to
-M5 with every other net held, as in ``cervia_top_g11_m1``.
+M5 with every other net held, as the metal-only revision's were.
+
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of the configuration bridge (Cervia-RA
+interface, Reset of one domain alone), which releases 1.0, 1.1 and 1.2 carry.
+Both need ``clk`` to stop. After ``hresetn`` with ``clk`` stopped, the first
+transfer could end with the answer of an access from before the reset, so
+that a read returned other data and a write was answered OKAY and never
+done. With ``clk`` stopped in the first cycles after the ``rst_n`` release,
+an access to the ``clk`` domain could hold ``ahb_hreadyout`` low until
+``hresetn``. A chip that never stops ``clk`` while the AHB master is active
+meets neither. Every top of release 1.3 carries the mend, and nothing else of
+the function changes.
+
+Every top of release 1.3 is a new layout. Its pins are release 1.0's, and
+its LEF is release 1.0's, byte for byte. Its mean clock arrival at the
+registers lies within 10 ps of release 1.0's at each corner, by the project's
+insertion-delay measurement after extraction (figures from the ninth whole
+run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.0
+     - ``cervia_top``
+     - ``cervia_top_g11``
+     - ``cervia_top_g11_a1``
+   * - ``clk``, slow
+     - 453.2 ps
+     - 453.3 ps
+     - 445.6 ps
+     - 447.5 ps
+   * - ``clk``, typical
+     - 321.6 ps
+     - 324.1 ps
+     - 318.2 ps
+     - 323.5 ps
+   * - ``clk``, fast
+     - 245.8 ps
+     - 250.3 ps
+     - 246.2 ps
+     - 252.0 ps
+   * - ``hclk``, slow
+     - 83.2 ps
+     - 74.9 ps
+     - 77.6 ps
+     - 80.3 ps
+   * - ``hclk``, typical
+     - 58.2 ps
+     - 53.1 ps
+     - 54.6 ps
+     - 56.4 ps
+   * - ``hclk``, fast
+     - 44.2 ps
+     - 41.0 ps
+     - 41.9 ps
+     - 43.4 ps
+
+Stepping B's top keeps stepping A's clock tree (its frozen check), so its
+arrivals are stepping A's.
+
+Its Liberty views keep release 1.0's pins and arcs, with the values of each
+layout. The slices are release 1.2's, byte for byte, so their views are
+unchanged.
 
 Open items
 ----------
 
-Release 1.2 in its metal-only form (``cervia_top_g11_m1``) gives SIGNOFF
-OPEN on electrical and slack, both from the patch's long nets to the spare
-clusters, and is not handed off; its logic on new cells
-(``cervia_top_g11_a1``) gives SIGNOFF PASS. Release 1.0 is signed off at
-``cervia_slice`` and ``cervia_top`` of stepping A and at ``cervia_slice`` of
-stepping B. Both levels of the 1.1 GHz
-grade give SIGNOFF PASS (run record Speed grade 1.1, sign-off). The top of stepping B is
-not, because the sign-off's frozen check cannot judge a layout that equals
-its start, and a check of the project's stands in for it. Stepping B's hold
-uncertainty and transition limit are held by its constraints rather than by
-the locked limits. Both items stand in signoff/pending with their figures,
-and the views of both steppings are handed off as the run built them.
+Every configuration of release 1.3 gives SIGNOFF PASS (run record Release
+1.3). Stepping B's hold uncertainty and transition limit are held by its
+constraints rather than by the locked limits, and stand in signoff/pending
+with their figures. The metal-only form of release 1.2
+(``cervia_top_g11_m1``) gave SIGNOFF OPEN on electrical and slack, both from
+the patch's long nets to the spare clusters, and is not handed off. The
+bridge takes a request that ``hresetn`` withdrew while ``clk`` was stopped
+from its ``clk``-side synchronizer when ``clk`` runs again. If the next
+request is already raised then, the ``clk`` side runs that next access twice
+and drops the first answer, and a command written that way can end with
+ERROR although it started. A write whose data phase ends at the edge where
+the AHB slave sees ``hresetn`` low can still be launched with the
+``HWDATA`` of that edge.

@@ -1133,9 +1133,8 @@ registers), whose files replace their namesakes in rtl/ for the revision's
 synthesis, simulation and equivalence alone. The solver exports the kind of
 its last command, and the registers set the new bit from the done event, the
 pass's kind and the budget bits of that kind, unless the pass stopped on a
-slice error. The two new bits are laid on flops without reset or scan, so
-they take the synchronous clear that every top register uses, and stay off
-the scan chains.
+slice error. The two new bits take the synchronous clear that every top
+register uses.
 
 Patch
 ~~~~~
@@ -1184,14 +1183,13 @@ before routing, whichever mapping was tried (run record Release 1.2). The
 metal-only revision is laid out all the same, so that the sign-off measures
 what the miss costs, and it stays open.
 
-The same patch on new cells beside its logic is configuration
-``cervia_top_g11_a1``. Its 24 cells are placed where their nets pull them and
-legalized with every other cell locked, the fillers are taken out and put
-back, and the nets that the patch touches are routed again (the router moved
-two neighbouring nets as well). It changes
-the base layers, so it is a full mask set, not a metal-only revision. It
-keeps every placed cell, the clock tree, the pins and the outline of release
-1.1, and the grade's limits hold for it.
+The shipped top, configuration ``cervia_top_g11_a1``, is the revision's
+synthesized netlist laid out anew by the grade's stages and settings, over
+the grade's slice views. It is a full mask set. It keeps the ports, pins, pin
+order and outline of the grade's top, which are release 1.0's, and its mean
+clock arrival stays within 10 ps of release 1.0's at each corner (Release
+1.3). Its two new flops are scan flops on the top's chains like every other
+register. The grade's limits hold for it.
 
 Spare plan by reach
 ~~~~~~~~~~~~~~~~~~~
@@ -1199,10 +1197,10 @@ Spare plan by reach
 The metal-only form missed because of the top's spare plan, not the patch.
 Its eight clusters were counted by an area share and spread evenly at least
 5 um from every macro, none lies beside the top's registers, and their cells
-are the weakest of their kinds. Release 1.2 is therefore a full mask set
-(``cervia_top_g11_a1``): the interrupt on new cells, and spare cells placed
-so that the next functional change of the top can be metal-only. Release
-1.1's eight clusters stay where they are.
+are the weakest of their kinds. The shipped top is therefore a full mask set
+(``cervia_top_g11_a1``), with spare cells placed so that the next functional
+change of the top can be metal-only. The grade's eight clusters of release
+1.1's share rule stay as they are placed by the grade's floorplan.
 
 A net is covered when a spare buffer's input lies within the reach of its
 driver, which is the longest tap with which the net stays within 75 ps at SS.
@@ -1227,11 +1225,13 @@ signal net of the top's own cells is counted, by kind.
      - recorded
      - share covered
 
-The plan is made from a query of the revision's logic laid out on release
-1.1's routed top without spares, so that the nets that the interrupt taps are
-planned at their final load, and each net is planned 0.5 um inside its reach
-for the tap's pin and the route. Three kinds of cluster are placed in free
-sites of the rows, fillers giving way.
+The plan is made from a query of the shipped top as routed, before the
+plan's clusters are laid, so that every net is planned at its final load.
+Each net is planned 0.5 um inside its reach for the tap's pin and the route,
+and a net with no free place there takes the nearest free place within its
+whole reach. Three kinds of cluster are placed in free sites of the rows,
+fillers giving way, and the routed top then takes them with their tie nets
+routed on every layer.
 
 .. list-table::
    :header-rows: 1
@@ -1296,22 +1296,47 @@ tap or gate output whose readers lie beyond 12 um takes a spare buffer.
 The reach is counted on M1 to M5, the layers that a metal-only change may
 use, since M6, M7, V5 and V6 are kept as in release 1.2's metal-only form.
 Clusters may stand in the channels between slices, where the plan found tap
-and hop points. The plan gives 97 clusters (15 full, 73 tap points, 9 hop
-points) of 359 cells and 33.2 um2, 2.6% of the cell area of the top's logic
-(1,253.5 um2 with the interrupt's cells, run of commit 7fb4033). The count
-and the share follow from the cover, which replaces the 1% share of release
-1.1; the dense rows of the solver and the register block take most of the tap
-points. Spare inputs and clock pins are tied to the cluster's TIELOx1,
-outputs are open, and the cells are fixed and don't-touch.
+and hop points. The plan gives 92 clusters (10 full, 72 tap points, 10 hop
+points) of 294 cells and 25.6 um2, 2.0% of the cell area of the top's logic
+(1,294.4 um2, the ninth whole run, commit ceeee39). The count and the share
+follow from the cover, which replaces the 1% share of release 1.1; the dense
+rows of the solver and the register block take most of the tap points.
+Spare inputs and clock pins are tied to the cluster's TIELOx1, outputs are
+open, and the cells are fixed and don't-touch.
 
 Each spare flop is estimated on the leaf that it would join: the added
 clock wire (51.4 ohm and 0.145 fF a micron), the leaf's transition against
 60 ps, and the arrival shift at the leaf's other sinks against their hold
 slack at FF with 10 ps of uncertainty. Leaves with wires on the kept layers
-and the slices' drops are not used. The frozen check counts an added flop as
-a change of the clock tree, so the spare flops (``spare_N_12``, N from 8)
-are named in ``frozen.except``. The spare-reach check
+and the slices' drops are not used. The spare flops (``spare_N_12``, N from
+8) keep their clock pins tied until a change uses them. The spare-reach check
 (``flow/lib/spare_reach.py check``) reports the cover by kind, the flops
 without a leaf in reach and the hops over their reach. The flops of release
 1.1's clusters 1, 5 and 7 have no ``clk`` leaf in reach, and are listed but
 not counted, since those clusters stay where they are.
+
+Release 1.3
+-----------
+
+Release 1.3 carries the mended configuration bridge (Configuration bridge,
+Resets) in every top: ``cervia_top`` and its stepping B ECO, the grade's
+``cervia_top_g11`` and the shipped ``cervia_top_g11_a1``. The bridge and the
+reset synchronizers are top units, so the slices and their layouts are those
+of release 1.2, byte for byte. Each top is laid out anew from its
+synthesized netlist by its own stages, and stepping B's ECO runs again on the
+new stepping A top.
+
+Each top must still drop into release 1.0's place in the chip. Its pins are
+placed from a table of release 1.0's routed pins
+(flow/cervia_top/released_pins.txt), the capture buses by ball order as
+before. Its clock tree is built of BUFx8 and larger and trimmed at the root
+to release 1.0's mean arrival as placed, as the grade's was in release 1.1,
+and after routing its mean ``clk`` and ``hclk`` arrival at the registers
+must lie within 10 ps of release 1.0's as released at slow, typical and fast
+(runs/released_arrivals.txt). The trim adds, in each round, the delay cell
+that brings the arrival nearest, and leaves a tree that comes out late as it
+is.
+
+The metal-only revision (``cervia_top_g11_m1``) and the patch that placed the
+interrupt beside release 1.1's routed logic are not part of release 1.3.
+Their scripts stay in the tree and run at commit 7bffab0.

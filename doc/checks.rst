@@ -36,15 +36,20 @@ in tests/cases on which it must fail.
    * - ``check-targets``
      - utilization, aspect, keep-outs, macro places and orientations, pin
        sides and ball order, the AHB pins' window, channels between
-       slices, chains, routing layers, SLVT share and hold-buffer share
-     - the final DEF of each level
+       slices, chains, routing layers, SLVT share and hold-buffer share;
+       at the top (``check-drop-in-top``) the mean clock arrival at its
+       registers within 10 ps of release 1.0's as released
+       (runs/released_arrivals.txt) at slow, typical and fast, with the
+       arrivals' spread at most 30 ps
+     - the final DEF of each level, and the top's routed database,
+       extracted, one corner a session
    * - ``check-grade-targets``
      - the 1.1 GHz grade: the targets of ``check-targets`` at each level, its
        spare cells (share of the cell area, at least the settings' clearance
        from every macro, inputs on their cluster's tie cell, outputs open),
        release 1.0's die and signal pins, and at the top the mean clock
-       arrival at its registers within 10 ps of release 1.0's at slow,
-       typical and fast, with the arrivals' spread at most 30 ps
+       arrival at its registers within 10 ps of release 1.0's as released
+       at slow, typical and fast, with the arrivals' spread at most 30 ps
      - the final DEF of each grade level against release 1.0's, and each
        top's routed database, extracted, one corner a session
    * - ``check-scan-g11``, ``check-latency-netlist-g11``,
@@ -142,31 +147,35 @@ those midpoints less the earliest.
 Landing checks
 --------------
 
-``.ci/run`` runs the sign-off command's lock, design, bench and mutant checks
-on both levels, the slice through global placement (``make ci-flow``), the
-equivalence of that placed netlist with the RTL, the early sign-off run of
-each level (the placed slice, the synthesized top, and the grade's
-synthesized netlists), and the checks of unknowns,
-latency and scan shift on the placed slice. For release 1.2 it synthesizes
-the revision, proves it equal to its RTL, runs its early check and its cases
-on its RTL and on release 1.1's, and its mutants. A failing check stays in the run
-and fails it, unless signoff/pending lists it.
+``.ci/run`` runs the sign-off command's lock, design, bench, coverage and
+mutant checks on the slice, the top and the shipped top, the slice through
+global placement (``make ci-flow``), the equivalence of that placed netlist
+with the RTL, the early sign-off run of each level (the placed slice, the
+synthesized top, the grade's synthesized netlists and the shipped top's),
+the checks of unknowns, latency and scan shift on the placed slice, the
+bridge cases and their failure on the old bridge, and for the shipped top
+its synthesis, its equivalence with its RTL, the interrupt's cases on its RTL
+and on release 1.1's, and the interrupt's mutants. A failing check stays in
+the run and fails it, unless signoff/pending lists it.
 
 Sign-off
 --------
 
-``make signoff`` deletes both levels' builds, rebuilds them to GDS with the
-stepping B ECO, the 1.1 GHz grade and both revisions of release 1.2, runs the
-sign-off command on the slice and then the top of stepping A, of stepping B
-and of the grade, and on both revisions, and then every check above, flat
-timing for each. It goes on past failures and lists
-them at the end. The stepping B and grade configurations and layouts join the
-run through ``ECO_SIGNOFF_CONFIGS``, ``ECO_SIGNOFF_GDS``,
-``GRADE_SIGNOFF_CONFIGS``, ``GRADE_SIGNOFF_GDS``, ``REVISION_SIGNOFF_CONFIGS``
-and ``REVISION_SIGNOFF_GDS``, which their make includes set, and release
-1.2's checks through ``REVISION_CHECKS``. ``make signoff SIGNOFF_FLAGS=--record`` also writes each
-configuration's figures to runs/signoff.csv. The design is signed off when
-all eight configurations give SIGNOFF PASS and every check passes.
+``make signoff`` deletes every build, rebuilds every configuration to GDS
+with the stepping B ECO, the 1.1 GHz grade and the shipped top, runs the
+sign-off command on the slice and then the top of stepping A, of stepping B,
+of the grade and of the shipped top, and then every check above, flat timing
+for each. It goes on past failures and lists them at the end. The stepping
+B, grade and shipped-top configurations and layouts join the run through
+``ECO_SIGNOFF_CONFIGS``, ``ECO_SIGNOFF_GDS``, ``GRADE_SIGNOFF_CONFIGS``,
+``GRADE_SIGNOFF_GDS``, ``REVISION_SIGNOFF_CONFIGS`` and
+``REVISION_SIGNOFF_GDS``, which their make includes set, and the shipped
+top's checks through ``REVISION_CHECKS``. ``make signoff
+SIGNOFF_FLAGS=--record`` also writes each configuration's figures to
+runs/signoff.csv. The design is signed off when all seven configurations
+give SIGNOFF PASS and every check passes. The metal-only revision
+(``cervia_top_g11_m1``), its checks and ``bad-patch-no-spare`` stay outside
+the run and run at commit 7bffab0.
 
 Surviving mutants
 -----------------

@@ -240,6 +240,24 @@ release 1.0's 1,163 pins and 2,308 arcs of the same types, at each corner.
 These comparisons ran on this session's development build, whose GDS the
 whole run matched.
 
+``signoff run --release`` from commit 0be512b (this run's figures recorded
+in runs/signoff.csv) on the whole run's build, one configuration at a time,
+06:12 to 06:33 for the last:
+
+.. code-block:: text
+
+   SIGNOFF PASS cervia_top_g11_a1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cervia_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cervia_top_b: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cervia_top_g11: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cervia_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cervia_slice_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cervia_slice_g11: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (.ci/run) passed in 17 min 16 s on a clean clone of commit 0be512b with an
+empty HOME. On commit ceeee39 it had failed only the shipped top's design
+check (14 bench runs), which commit 928d5ee mended.
+
 Not run or open: the metal-only revision and the trials (outside the whole
 run, at commit 7bffab0); the floorplan target script on the shipped top
 (release 1.1's spare rule); a layout XOR against release 1.2's hand-off

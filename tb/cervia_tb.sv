@@ -900,6 +900,8 @@ module cervia_tb;
           drive_now = 1;
         end
       end
+      // write data that a master leaves on the bus when its own reset cuts a write
+      "hwdata": ahb_hwdata = arg[0];
       "clkrun": begin
         clk_run = arg[0][0];
         if (!clk_run)

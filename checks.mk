@@ -260,7 +260,7 @@ bad-drop-in-arrivals: $(BUILD)/cervia_top/6_route.odb
 
 check-bad-inputs: bad-scan bad-xprop bad-latency bad-flat-timing bad-slvt_swap bad-hold_padding bad-ahb_pin_astray \
   bad-survivors slice-check-bad bad-drop-in bad-drop-in-arrivals \
-  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof bad-case-bridge-unmended
+  bad-revision-mutants bad-gds-moved-shape bad-spare-reach-1.1 bad-budget-proof bad-case-bridge-unmended bad-case-bridge-1.3
 
 # the whole sign-off: every level rebuilt to GDS, the command on each, slice
 # first, then the project's own checks and the hand-off views; every failure

@@ -119,9 +119,11 @@ check-drop-in-top-m1: $(CHECK_DIR)/insertion_cervia_top.txt $(CHECK_DIR)/inserti
 
 .PHONY: check-drop-in-top-m1
 
-# The bridge cases pass on the RTL of every top and fail on the bridge and
-# reset synchronizers of releases 1.0 to 1.2, which a patch restores in a copy.
-BRIDGE_CASES := bridge_stale_answer bridge_reset_clk_stop
+# The bridge cases pass on the RTL of every top. The first two fail on the
+# bridge and reset synchronizers of releases 1.0 to 1.2, which a patch
+# restores in a copy.
+BRIDGE_CASES := bridge_stale_answer bridge_reset_clk_stop bridge_double_run bridge_cut_write
+UNMENDED_CASES := bridge_stale_answer bridge_reset_clk_stop
 UNMENDED_DIR := $(CHECK_DIR)/unmended
 UNMENDED_FILES := rtl/cfg_bridge.v rtl/reset_sync.v
 unmended = $(foreach file,$(1),$(if $(filter $(UNMENDED_FILES),$(file)),$(UNMENDED_DIR)/$(file),$(file)))
@@ -147,6 +149,29 @@ endef
 $(foreach case,$(BRIDGE_CASES),$(eval $(call bridge_case_targets,$(case))))
 
 check-case-bridge: $(foreach case,$(BRIDGE_CASES),check-case-$(case)-top check-case-$(case)-a1)
-bad-case-bridge-unmended: $(addprefix bad-case-,$(addsuffix -unmended,$(BRIDGE_CASES)))
+bad-case-bridge-unmended: $(addprefix bad-case-,$(addsuffix -unmended,$(UNMENDED_CASES)))
 
-.PHONY: check-case-bridge bad-case-bridge-unmended
+# The double-run and cut-write cases also fail on the bridge and AHB slave of
+# release 1.3.
+RELEASE_1_3_CASES := bridge_double_run bridge_cut_write
+RELEASE_1_3_DIR := $(CHECK_DIR)/release_1_3
+RELEASE_1_3_FILES := rtl/cfg_bridge.v rtl/ahb_slave.v
+release_1_3 = $(foreach file,$(1),$(if $(filter $(RELEASE_1_3_FILES),$(file)),$(RELEASE_1_3_DIR)/$(file),$(file)))
+
+$(addprefix $(RELEASE_1_3_DIR)/,$(RELEASE_1_3_FILES)) &: tests/cases/bridge_release_1_3.patch $(RELEASE_1_3_FILES)
+	@rm -rf $(RELEASE_1_3_DIR)
+	@mkdir -p $(RELEASE_1_3_DIR)/rtl
+	@cp $(RELEASE_1_3_FILES) $(RELEASE_1_3_DIR)/rtl/
+	@patch --quiet --directory=$(RELEASE_1_3_DIR) --strip=1 < $<
+
+define release_1_3_case_targets
+bad-case-$(1)-1.3: $(addprefix $(RELEASE_1_3_DIR)/,$(RELEASE_1_3_FILES))
+	$$(call run_bad_case,$$@,$$(call bench_case,$(call release_1_3,$(TOP_RTL)),$(1)),^BENCH FAIL)
+
+.PHONY: bad-case-$(1)-1.3
+endef
+$(foreach case,$(RELEASE_1_3_CASES),$(eval $(call release_1_3_case_targets,$(case))))
+
+bad-case-bridge-1.3: $(addprefix bad-case-,$(addsuffix -1.3,$(RELEASE_1_3_CASES)))
+
+.PHONY: check-case-bridge bad-case-bridge-unmended bad-case-bridge-1.3

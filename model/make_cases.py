@@ -1818,8 +1818,87 @@ def bridge_reset_clk_stop(rst_stops=range(3), read_delays=(3, 6)):
     return c
 
 
+# clk restarts in ns after the address phase of the command that follows a
+# withdrawn request, across the edge at which its request rises
+RESTART_DELAYS_PS = range(3000, 7500, 500)
+
+
+def table_entries(c, number):
+    for i in (0, 1, 37, 255):
+        c.wr(TABLE_BASE + 4 * i, 0x00A0_0000 | number << 8 | i)
+
+
+def bridge_double_run(gaps=PHASE_GAPS_PS, last_edges=(0, 1), delays=RESTART_DELAYS_PS):
+    c = Case("bridge_double_run", limit_us=40)
+    c.reset()
+
+    # a write withdrawn by hresetn while it sits in the clk side's
+    # synchronizer, then a table clear raised as clk restarts. Run twice,
+    # the clear ends with ERROR, because its first run has made the solver
+    # busy. The cut write may land with its own data.
+    for gap_ps in gaps:
+        for last_edge in last_edges:
+            for delay_ps in delays:
+                number = (gap_ps // 100) << 4 | last_edge << 3 | (delay_ps - 3000) // 500
+                table_entries(c, number)
+                old = 0x6100 | number
+                cut = 0x6200 | number
+                c.wr(SPARE, old)
+                cut_access(c, (1, SPARE, cut), gap_ps, last_edge)
+
+                c.wait_hclk(16)
+                c.emit("abg", 1, SOLVER_CMD, TABLE_CLEAR)
+                c.emit("delay", delay_ps)
+                c.emit("clkrun", 1)
+                c.emit("ajoin", 1 << c.expect_write(SOLVER_CMD, TABLE_CLEAR))
+                c.solver_busy = True
+                c.solver_wait()
+                c.rd(SOLVER_STATUS, mask=0x3)
+                for i in (0, 1, 37, 255):
+                    c.rd(TABLE_BASE + 4 * i)
+                c.emit("rdx", SPARE, old, cut, 0xFFFF)
+                c.wr(SPARE, old)
+    return c
+
+
+# hresetn falls in ps after the hclk falling edge at which the master puts
+# the write data on the bus, before the rising edge that ends the data phase
+CUT_OFFSETS_PS = range(200, 2000, 400)
+
+
+def bridge_cut_write(offsets=CUT_OFFSETS_PS, left=(0, 0x3C3C_3C3C)):
+    c = Case("bridge_cut_write", limit_us=20)
+    c.reset()
+    lane_word = slice_addr(1, LANE_MAP_BASE + 9)
+
+    # a write with wait states cut by hresetn in its data phase, while the
+    # master in reset leaves other data on the bus. The register keeps its
+    # old value or takes the write's.
+    for addr in (SPARE, lane_word):
+        for number, offset_ps in enumerate(offsets):
+            for value in left:
+                ok, _, known = c.read_expect(addr)
+                assert ok
+                old = (0x1100 + number) & known
+                data = (0x2200 + number) & known
+                c.wr(addr, old, OKAY)
+                c.wait_hclk(2)
+                c.emit("abg", 1, addr, data)
+                c.emit("delay", 8000 + offset_ps)
+                c.emit("hrst", 0)
+                c.emit("hwdata", value)
+                c.emit("ajoin", 4)
+                c.wait_hclk(6)
+                c.emit("hrst", 1)
+                c.emit("rdx", addr, old, data, known)
+                c.wr(addr, old, OKAY)
+                c.rd(addr)
+    return c
+
+
 CASES = [workload, coalesce, density, records, collisions, maps, clk_reset, ahb_reset, band, repair,
-         budget_passes, budget_irq, bridge_stale_answer, bridge_reset_clk_stop]
+         budget_passes, budget_irq, bridge_stale_answer, bridge_reset_clk_stop,
+         bridge_double_run, bridge_cut_write]
 
 
 def main(names):

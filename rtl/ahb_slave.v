@@ -63,7 +63,9 @@ module ahb_slave (
   // edges after this one, so the bridge must first be seen busy.
   wire open_bridge = settled | (busy_seen & ~bridge_busy);
 
-  assign bridge_start = (state == LAUNCH) & bridge_ready;
+  // hresetn may fall in a data phase, when the master no longer drives the
+  // write data, so no transfer is passed on at an edge that sees it low
+  assign bridge_start = (state == LAUNCH) & bridge_ready & hresetn;
   assign bridge_wdata = data_first ? hwdata : wdata_held;
 
   // response

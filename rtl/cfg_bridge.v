@@ -37,16 +37,21 @@ module cfg_bridge (
   reg        request_write;
   reg [31:0] request_wdata;
   reg        refused;
+  reg        flushing;
+  reg        drain;
   wire       acknowledge_seen;
   wire       armed_seen;
+  wire       drained_seen;
 
   // clk side
   reg [1:0]  clk_state;
   reg        armed;
   reg        acknowledge;
+  reg        drained;
   reg        answer_error;
   reg [31:0] answer_data;
   wire       request_seen;
+  wire       drain_seen;
 
   bit_sync u_acknowledge_sync (
     .clk (hclk),
@@ -64,6 +69,18 @@ module cfg_bridge (
     .clk (hclk),
     .d   (armed),
     .q   (armed_seen)
+  );
+
+  bit_sync u_drain_sync (
+    .clk (clk),
+    .d   (drain),
+    .q   (drain_seen)
+  );
+
+  bit_sync u_drained_sync (
+    .clk (hclk),
+    .d   (drained),
+    .q   (drained_seen)
   );
 
   // with clk stopped the acknowledge can stay high, and accesses are then
@@ -103,7 +120,7 @@ module cfg_bridge (
         // domain seen in reset drops its access, and is seen so until it
         // has left reset.
         RETURN: begin
-          if (~acknowledge_seen & (armed_seen | clk_reset_seen))
+          if (~acknowledge_seen & ~flushing & ~drained_seen & (armed_seen | clk_reset_seen))
             hclk_state <= IDLE;
         end
         default: begin
@@ -112,6 +129,25 @@ module cfg_bridge (
         end
       endcase
     end
+
+  // A request withdrawn by the bridge reset may still sit in the clk side's
+  // synchronizer, where armed does not show it. The words stay as they are
+  // and no request is raised until the clk side, asked after the
+  // withdrawal, answers that it has seen the request low and holds no
+  // access. flushing has no reset of its own: the bridge reset sets it.
+  always @(posedge hclk)
+    if (clk_reset_seen)
+      flushing <= 1'b0;
+    else if (bridge_reset & request)
+      flushing <= 1'b1;
+    else if (drained_seen)
+      flushing <= 1'b0;
+
+  always @(posedge hclk)
+    if (bridge_reset)
+      drain <= 1'b0;
+    else
+      drain <= flushing & ~drained_seen;
 
   // held while request is high
   always @(posedge hclk)
@@ -132,9 +168,11 @@ module cfg_bridge (
       clk_state <= WAITING;
       armed <= 1'b0;
       acknowledge <= 1'b0;
+      drained <= 1'b0;
       host_req <= 1'b0;
     end else begin
       host_req <= accept;
+      drained <= drain_seen & (drained | ((clk_state == WAITING) & ~request_seen));
       if (accept)
         armed <= 1'b0;
       else if (~request_seen)

@@ -139,6 +139,12 @@ lef = "$slice_views/cervia_slice.lef"
 gds = "$slice_views/cervia_slice.gds"
 lib = { slow = "$slice_views/cervia_slice_slow.lib", typical = "$slice_views/cervia_slice_typical.lib", fast = "$slice_views/cervia_slice_fast.lib" }
 
+# the bridge's hresetn cases that the design's twelve runs leave out
+[[extra_bench]]
+top = "cervia_tb"
+files = ["tb/cervia_tb.sv"]
+plusargs = ["+test=bridge_double_run", "+test=bridge_cut_write"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -152,8 +158,8 @@ reason = "asserted asynchronously and released through the reset synchronizers o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "u_cfg_bridge.armed"]
-reason = "four-phase request and acknowledge of the configuration bridge, and the clk side's flag that it has seen the request low"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge", "u_cfg_bridge.armed", "u_cfg_bridge.drain", "u_cfg_bridge.drained"]
+reason = "four-phase request and acknowledge of the configuration bridge, the clk side's flag that it has seen the request low, and the four-phase flush of a request withdrawn by the bridge reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -168,7 +174,7 @@ reason = "level interrupt from the clk registers to the hclk output"
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_bridge.request_address", "u_cfg_bridge.request_write", "u_cfg_bridge.request_wdata"]
-reason = "request words, held while the request is high and taken when the synchronized request is seen"
+reason = "request words, held while the request is high and until the clk side has answered the flush of a withdrawn request, and taken when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -392,16 +392,19 @@ the requirements, without the RTL, and worked each case in a cycle model.
        leaves reset and sees its ``clk`` side idle. When ``clk`` runs, the
        stale stage makes the ``clk`` side take the old request with the old
        request words, and the plan did not say what becomes of that
-       access's answer once the next request is raised.
+       access's answer once the next request is raised. If the next
+       request is already raised, the ``clk`` side takes the stale one with
+       the next access's words and then takes that access again.
      - high
-     - The design drops the answer of every access during which the ``clk``
-       side saw the request low, which sets ``armed``, and raises no
-       acknowledge for it, so the next request is taken after it and
-       answered with its own data. The plan and the interface now state
-       that rule. The old access itself may still take effect, as the
-       interface says of a write cut by ``hresetn``.
-     - ``bridge_stale_answer``, sub-cases with the next request raised 0 to
-       2 ``hclk`` cycles after ``clk`` restarts (run record Release 1.3).
+     - The bridge remembers a request that its reset withdrew and, before it
+       raises the next, runs a four-phase flush with the ``clk`` side
+       (``drain`` and ``drained``). The ``clk`` side answers only when it is
+       waiting and sees the request low, so a stale request has by then been
+       taken with its own words and its answer dropped. The cut access may
+       still take effect, with its own data, and no access runs twice.
+     - ``bridge_double_run`` (a table clear raised as ``clk`` restarts, over
+       one ``hclk`` period), which fails on release 1.3's bridge, and
+       ``bridge_stale_answer``.
    * - B-2
      - A slice access is taken, ``clk`` stops, ``hresetn`` comes, ``clk``
        runs for three cycles and stops again. The ``clk`` side sees the
@@ -417,11 +420,13 @@ the requirements, without the RTL, and worked each case in a cycle model.
        domain. The AHB slave is reset at the edge that ends the data phase,
        while the bridge's ``hclk`` side leaves its idle state on that edge
        and launches the write with the ``HWDATA`` that it samples there.
-     - low
-     - None in the design, since a mend would be a change beyond the
-       bridge's two faults. The interface states that such a write may take
-       effect with that data. Listed in the README as a weakness.
-     - Not tested.
+     - high
+     - The AHB slave passes no transfer to the bridge at an edge where it
+       sees ``hresetn`` low, so a write cut in its data phase never starts
+       there.
+     - ``bridge_cut_write`` (``SPARE`` and a slice ``LANE_MAP`` word, with
+       other data on the bus from the reset on), which fails on release
+       1.3's slave.
    * - B-4
      - With ``clk`` stopped just after the ``rst_n`` release, the interface
        said both that ``HSTATUS[0]`` stays set, so accesses end with ERROR,

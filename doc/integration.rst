@@ -817,11 +817,13 @@ Every configuration of release 1.3 gives SIGNOFF PASS (run record Release
 constraints rather than by the locked limits, and stand in signoff/pending
 with their figures. The metal-only form of release 1.2
 (``cervia_top_g11_m1``) gave SIGNOFF OPEN on electrical and slack, both from
-the patch's long nets to the spare clusters, and is not handed off. The
-bridge takes a request that ``hresetn`` withdrew while ``clk`` was stopped
-from its ``clk``-side synchronizer when ``clk`` runs again. If the next
-request is already raised then, the ``clk`` side runs that next access twice
-and drops the first answer, and a command written that way can end with
-ERROR although it started. A write whose data phase ends at the edge where
-the AHB slave sees ``hresetn`` low can still be launched with the
-``HWDATA`` of that edge.
+the patch's long nets to the spare clusters, and is not handed off. Release 1.3's bridge takes a request that ``hresetn`` withdrew while
+``clk`` was stopped from its ``clk``-side synchronizer when ``clk`` runs
+again, and can then run the next access twice. Its AHB slave launches a
+write whose data phase ends at the edge where it sees ``hresetn`` low with
+the ``HWDATA`` of that edge. The RTL at commit 22d73e5 mends both (Cervia-RA
+design review, B-1 and B-3), but no top has yet been signed off with the
+mend: its layouts were built, not signed off (run record Release 1.4, work
+in progress), and the grade's top then missed setup by 6.6 ps in the
+flow's own timing. Release 1.3's views and GDS are the ones to use until
+then.

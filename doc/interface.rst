@@ -670,9 +670,10 @@ left reset, even if ``clk`` stops just after the release. While it is set, every
 ends with ERROR, and a request already in the bridge is abandoned. Registers
 of the ``hclk`` domain keep their values.
 
-The bridge sees its ``clk`` side idle when the acknowledge is low and either
-the ``clk`` side has seen the request low since it last took one or
-``HSTATUS[0]`` is set. An access
+The bridge sees its ``clk`` side idle when the acknowledge is low, any
+request withdrawn by ``hresetn`` has been answered as above, and either the
+``clk`` side has seen the request low since it last took one or
+``HSTATUS[0]`` is set. ``HSTATUS[0]`` ends the wait for a withdrawn request. An access
 during which the ``clk`` side sees the request low is finished, but its
 answer is dropped and it raises no acknowledge. After a reset of either
 domain, and after every access, the bridge raises no new request until it
@@ -683,16 +684,21 @@ The ``clk`` domain's reset ends, as seen from AHB, when ``HSTATUS[0]``
 clears, and the first access after that is taken as any other.
 
 ``hresetn`` low: the AHB slave and the bridge's ``hclk`` side are reset and
-``ahb_hreadyout`` is high. The ``clk`` side finishes a request in flight and
+``ahb_hreadyout`` is high. The AHB slave passes no transfer to the bridge at
+an edge where it sees ``hresetn`` low, so a write whose data phase ends
+there never starts. The ``clk`` side finishes a request in flight and
 discards its answer. A request still in the bridge's synchronizer may also
-run, so a write cut by ``hresetn`` may take effect. Capture, pass/fail and
+run, with its own address and data, so a write cut by ``hresetn`` after its
+data phase may take effect. If the reset withdrew a request, the bridge
+raises no new one until the ``clk`` side, asked after the reset, answers
+that it has seen the request low and holds no access. No access runs twice. Capture, pass/fail and
 records go on. The AHB slave takes ``hresetn`` as a synchronous reset, so a
 transfer in the first cycle after the release is registered. Every transfer, to ``hclk`` registers too, is then held
 with wait states until the bridge has left reset and sees its ``clk`` side
 idle. With ``clk`` stopped, this ends as soon as the bridge has left reset if
-the ``clk`` side held no access from before the reset, so ``TOP_ID`` and
-``HSTATUS`` are answered with ``clk`` stopped. If the ``clk`` side still held
-such an access, every transfer waits until ``clk`` runs.
+the reset withdrew no request and the ``clk`` side held no access from before
+it, so ``TOP_ID`` and ``HSTATUS`` are answered with ``clk`` stopped.
+Otherwise every transfer waits until ``clk`` runs.
 
 With ``clk`` stopped, ``rst_n`` high and ``HSTATUS[0]`` clear, accesses that
 need the ``clk`` domain wait until ``clk`` runs.

@@ -412,6 +412,19 @@ this, since with ``clk`` stopped the ``clk`` side may still hold an access
 from before a reset. An acknowledge of an access from before a reset therefore
 cannot be taken as the answer to a new one.
 
+``armed`` does not show a request that the bridge reset withdrew while it was
+still in the ``clk`` side's synchronizer, which with ``clk`` stopped can stay
+there. The ``hclk`` side therefore records such a withdrawal (``flushing``)
+and, before it raises the next request or changes the request words, raises
+``drain`` and waits for the ``clk`` side's ``drained``, then for both to fall.
+``drain`` rises at least one ``hclk`` cycle after the request fell, so once
+the ``clk`` side sees it the request synchronizer holds no stale request
+behind the one it shows. The ``clk`` side raises ``drained`` only while
+waiting with the request seen low, by which time a stale request has been
+taken with its own words and its answer dropped. The ``clk`` domain seen in
+reset clears the record, since its reset drops every access. The AHB slave
+passes no transfer to the bridge at an edge where it sees ``hresetn`` low.
+
 Solver
 ~~~~~~
 

@@ -85,3 +85,7 @@ ninth_whole_signoff_top_b,signoff,51.1,0.0,4.6,0,0,1177
 ninth_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
 ninth_whole_signoff_top_g11,signoff,39.8,0.0,9.9,0,0,1293
 ninth_whole_signoff_top_g11_a1,signoff,58.3,0.0,7.2,0,0,1332
+release_1_4_bridge_flush_top,6_route,44.8,0.0,9.3,,0,1142
+release_1_4_bridge_flush_top_b,7_eco,44.8,0.0,5.8,,0,1142
+release_1_4_bridge_flush_top_g11,6_route,-6.6,-19.6,6.7,,0,1369
+release_1_4_bridge_flush_top_g11_a1,6_route,53.9,0.0,5.6,,0,1309

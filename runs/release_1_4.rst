@@ -43,8 +43,13 @@ Cases, run with the simulator on the RTL:
 ``cervia_top`` gave 5 passed, and ``--only design,bench,coverage,mutants`` on
 ``cervia_top_g11_a1`` gave 4 passed, with the new cases as an extra bench.
 Budget proof and the four-state checks of RTL and netlists passed. The proof
-of survivor ``cfg_bridge_abandon`` now fails with a counterexample at step
-19, so ``check-survivors`` fails; it is listed open.
+of survivor ``cfg_bridge_abandon`` first failed with a counterexample at step
+19: its harness starts both copies from one arbitrary state, but did not
+name the new registers (``flushing``, ``drain``, ``drained`` and the stages
+of the three synchronizers after release 1.2's), so the copies started with
+``drained_seen`` 1 and 0. With them named it proves the mutant (2 min), and
+still refuses the caught mutant. CI passed in 14 min 40 s on a clean clone
+of commit 615b9a1 with an empty HOME.
 
 Layouts, built with ``THREADS=8`` from the mended netlists (flow's own
 timing, slow corner setup and fast corner hold after routing and extraction;

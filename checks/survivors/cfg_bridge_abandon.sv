@@ -205,8 +205,14 @@ module cfg_bridge_abandon (
       `SAME(u_cfg_bridge.request_write);
       `SAME(u_cfg_bridge.request_wdata);
       `SAME(u_cfg_bridge.refused);
+      `SAME(u_cfg_bridge.flushing);
+      `SAME(u_cfg_bridge.drain);
       `SAME(u_cfg_bridge.u_acknowledge_sync.u_first.QN);
       `SAME(u_cfg_bridge.u_acknowledge_sync.u_second.QN);
+      `SAME(u_cfg_bridge.u_armed_sync.u_first.QN);
+      `SAME(u_cfg_bridge.u_armed_sync.u_second.QN);
+      `SAME(u_cfg_bridge.u_drained_sync.u_first.QN);
+      `SAME(u_cfg_bridge.u_drained_sync.u_second.QN);
     end
 
   always @*
@@ -214,6 +220,7 @@ module cfg_bridge_abandon (
       `SAME(u_cfg_bridge.clk_state);
       `SAME(u_cfg_bridge.armed);
       `SAME(u_cfg_bridge.acknowledge);
+      `SAME(u_cfg_bridge.drained);
       `SAME(u_cfg_bridge.answer_error);
       `SAME(u_cfg_bridge.answer_data);
       `SAME(u_cfg_bridge.host_req);
@@ -222,6 +229,8 @@ module cfg_bridge_abandon (
       `SAME(u_cfg_bridge.host_wdata);
       `SAME(u_cfg_bridge.u_request_sync.u_first.QN);
       `SAME(u_cfg_bridge.u_request_sync.u_second.QN);
+      `SAME(u_cfg_bridge.u_drain_sync.u_first.QN);
+      `SAME(u_cfg_bridge.u_drain_sync.u_second.QN);
     end
 
 endmodule

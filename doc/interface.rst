@@ -685,11 +685,11 @@ clears, and the first access after that is taken as any other.
 
 ``hresetn`` low: the AHB slave and the bridge's ``hclk`` side are reset and
 ``ahb_hreadyout`` is high. The AHB slave passes no transfer to the bridge at
-an edge where it sees ``hresetn`` low, so a write whose data phase ends
-there never starts. The ``clk`` side finishes a request in flight and
+an edge where it sees ``hresetn`` low, so a write cut by ``hresetn`` in the
+first cycle of its data phase never starts. The ``clk`` side finishes a request in flight and
 discards its answer. A request still in the bridge's synchronizer may also
-run, with its own address and data, so a write cut by ``hresetn`` after its
-data phase may take effect. If the reset withdrew a request, the bridge
+run, with its own address and data, so a write cut by ``hresetn`` later in
+its data phase may take effect, with its own data. If the reset withdrew a request, the bridge
 raises no new one until the ``clk`` side, asked after the reset, answers
 that it has seen the request low and holds no access. No access runs twice. Capture, pass/fail and
 records go on. The AHB slave takes ``hresetn`` as a synchronous reset, so a

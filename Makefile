@@ -174,6 +174,9 @@ FORCE:
 
 include eco.mk
 
+# the grade's top ends with a closing ECO after routing (grade.mk)
+FINAL_cervia_top_g11 := 7_close
+
 include handoff.mk
 
 include grade.mk

@@ -87,7 +87,7 @@ check-scan-top: $(SCAN_TOP) $(SCAN_SLICE) $(CELL_MODELS)
 check-scan: check-scan-slice check-scan-top
 
 SCAN_SLICE_G11 := $(DIR_cervia_slice_g11)/$(SCAN_STAGE).v
-SCAN_TOP_G11 := $(DIR_cervia_top_g11)/$(SCAN_STAGE).v
+SCAN_TOP_G11 := $(DIR_cervia_top_g11)/$(FINAL_cervia_top_g11).v
 
 check-scan-slice-g11: $(SCAN_SLICE_G11) $(CELL_MODELS)
 	$(call run_check,$@,python3 checks/scan_shift.py --top cervia_slice --chains 4 --netlist $(SCAN_SLICE_G11) \
@@ -149,9 +149,9 @@ check-targets-slice-g11: $(DIR_cervia_slice_g11)/$(FINAL_STAGE).odb
 	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_slice_g11 --design cervia_slice \
 	  --def $(DIR_cervia_slice_g11)/$(FINAL_STAGE).def --chains $(DIR_cervia_slice_g11)/scan_chains.txt,^[a-z]|^FAIL)
 
-check-targets-top-g11: $(DIR_cervia_top_g11)/$(FINAL_STAGE).odb
+check-targets-top-g11: $(DIR_cervia_top_g11)/$(FINAL_cervia_top_g11).odb
 	$(call run_check,$@,python3 flow/check_floorplan.py --level cervia_top_g11 --design cervia_top \
-	  --def $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --chains $(DIR_cervia_top_g11)/scan_chains.txt \
+	  --def $(DIR_cervia_top_g11)/$(FINAL_cervia_top_g11).def --chains $(DIR_cervia_top_g11)/scan_chains.txt \
 	  --lef $(DIR_cervia_slice_g11)/cervia_slice.lef,^[a-z]|^FAIL)
 
 # Every later top drops into release 1.0's place: outline and pins, and the
@@ -160,19 +160,19 @@ check-targets-top-g11: $(DIR_cervia_top_g11)/$(FINAL_STAGE).odb
 INSERTION_CORNERS := slow typical fast
 RELEASED_ARRIVALS := runs/released_arrivals.txt
 
-# configuration, report
+# configuration, report, final stage
 define insertion_report
-$(2): $(DIR_$(1))/$(FINAL_STAGE).odb checks/insertion_delay.tcl
+$(2): $(DIR_$(1))/$(3).odb checks/insertion_delay.tcl
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@for corner in $(INSERTION_CORNERS); do \
-	  LEVEL=$(DESIGN_$(1)) CONFIG=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_$(1)) STAGE=$(FINAL_STAGE) \
+	  LEVEL=$(DESIGN_$(1)) CONFIG=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DIR_$(1)) STAGE=$(3) \
 	    CORNER=$$$$corner SDC_FILE=$(SDC_$(1)) REPORT=$$@ \
 	    $(PNR) checks/insertion_delay.tcl > $$@.$$$$corner.log 2>&1 || { tail -20 $$@.$$$$corner.log; rm -f $$@; exit 1; }; \
 	done
 endef
-$(eval $(call insertion_report,cervia_top,$(CHECK_DIR)/insertion_cervia_top.txt))
-$(eval $(call insertion_report,cervia_top_g11,$(CHECK_DIR)/insertion_cervia_top_g11.txt))
+$(eval $(call insertion_report,cervia_top,$(CHECK_DIR)/insertion_cervia_top.txt,$(FINAL_STAGE)))
+$(eval $(call insertion_report,cervia_top_g11,$(CHECK_DIR)/insertion_cervia_top_g11.txt,$(FINAL_cervia_top_g11)))
 
 check-drop-in-slice-g11: $(DIR_cervia_slice)/$(FINAL_STAGE).odb $(DIR_cervia_slice_g11)/$(FINAL_STAGE).odb
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_slice)/$(FINAL_STAGE).def \
@@ -184,7 +184,7 @@ check-drop-in-top: $(CHECK_DIR)/insertion_cervia_top.txt
 
 check-drop-in-top-g11: $(CHECK_DIR)/insertion_cervia_top_g11.txt
 	$(call run_check,$@,python3 checks/drop_in.py --released $(DIR_cervia_top)/$(FINAL_STAGE).def \
-	  --new $(DIR_cervia_top_g11)/$(FINAL_STAGE).def --released-arrivals $(RELEASED_ARRIVALS) \
+	  --new $(DIR_cervia_top_g11)/$(FINAL_cervia_top_g11).def --released-arrivals $(RELEASED_ARRIVALS) \
 	  --new-arrivals $(CHECK_DIR)/insertion_cervia_top_g11.txt,^(ok|FAIL|die|drop_in))
 
 check-grade-targets: check-targets-slice-g11 check-targets-top-g11 check-drop-in-slice-g11 check-drop-in-top-g11

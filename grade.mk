@@ -41,25 +41,45 @@ $(eval $(call stage,cervia_top_g11,6_route,route,$(REPORT),5_groute))
 
 $(DIR_cervia_top_g11)/1_floorplan.odb: $(DIR_cervia_slice_g11)/abstract.done
 
+# the closing ECO on the routed top, for flat timing and the drop-in arrivals
+$(DIR_cervia_top_g11)/7_close.sum: $(DIR_cervia_top_g11)/6_route.odb runs/released_arrivals.txt FORCE
+	$(call update_sum,$(FLOW_COMMON) $(SDC_cervia_top_g11) $(SETTINGS_cervia_top_g11) flow/lib/eco.tcl \
+	  flow/lib/close_stage.tcl $(REPORT) runs/released_arrivals.txt $(DIR_cervia_top_g11)/6_route.sum)
+
+$(DIR_cervia_top_g11)/7_close.odb: $(DIR_cervia_top_g11)/7_close.sum
+	@echo "cervia_top_g11 7_close"
+	@start=$$(date +%s); \
+	LEVEL=cervia_top CONFIG=cervia_top_g11 PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(@D) SDC_FILE=$(SDC_cervia_top_g11) \
+	  $(PNR) flow/lib/close_stage.tcl > $(@D)/7_close.log 2>&1 || { tail -30 $(@D)/7_close.log; exit 1; }; \
+	echo "7_close $$(( $$(date +%s) - start )) s" >> $(@D)/runtime.txt
+	@grep -h "^close:" $(@D)/7_close.log
+	@cat $(@D)/7_close.changes.rpt
+
 # gds, with the grade's slice inside the grade's top
 MACRO_LEFS_cervia_slice_g11 := $(MACRO_LEFS_cervia_slice)
 MACRO_LEFS_cervia_top_g11 := $(filter-out $(BUILD)/cervia_slice/%,$(MACRO_LEFS_cervia_top)) $(DIR_cervia_slice_g11)/cervia_slice.lef
 LAYOUTS_cervia_slice_g11 := $(CELL_GDS)
 LAYOUTS_cervia_top_g11 := $(CELL_GDS) $(DIR_cervia_slice_g11)/cervia_slice.gds
 $(eval $(call gds,cervia_slice_g11))
-$(eval $(call gds,cervia_top_g11))
+
+$(DIR_cervia_top_g11)/cervia_top.gds: $(DIR_cervia_top_g11)/7_close.odb flow/lib/gds.py $(filter $(BUILD)/%,$(LAYOUTS_cervia_top_g11))
+	@echo "cervia_top_g11 gds"
+	@klayout -zz -r flow/lib/gds.py -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_cervia_top_g11)" -rd def_file=$(DIR_cervia_top_g11)/7_close.def \
+	  -rd design=cervia_top -rd layouts="$(LAYOUTS_cervia_top_g11)" -rd black_boxes='fake.*' -rd out=$@ \
+	  > $(DIR_cervia_top_g11)/gds.log 2>&1 || { tail -20 $(DIR_cervia_top_g11)/gds.log; exit 1; }
 
 $(DIR_cervia_top_g11)/cervia_top.gds: $(DIR_cervia_slice_g11)/abstract.done
 
 # pictures of each level
 define grade_picture
-$(DIR_$(1))/6_route.png: $(DIR_$(1))/6_route.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DIR_$(1))/6_route.def \
+$(DIR_$(1))/$(3).png: $(DIR_$(1))/$(3).odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(DIR_$(1))/$(3).def \
 	  MACRO_LEFS="$(MACRO_LEFS_$(1))" IMAGE=$$@ RESOLUTION=$(2) \
 	  openroad -exit -no_init flow/lib/picture.tcl > $$@.log 2>&1
 endef
-$(eval $(call grade_picture,cervia_slice_g11,0.1))
-$(eval $(call grade_picture,cervia_top_g11,0.5))
+$(eval $(call grade_picture,cervia_slice_g11,0.1,6_route))
+$(eval $(call grade_picture,cervia_top_g11,0.5,7_close))
 
 g11-slice-floorplan: $(DIR_cervia_slice_g11)/1_floorplan.odb
 g11-slice-gplace: $(DIR_cervia_slice_g11)/2_gplace.odb
@@ -76,13 +96,14 @@ g11-top-place: $(DIR_cervia_top_g11)/3_place.odb
 g11-top-cts: $(DIR_cervia_top_g11)/4_cts.odb
 g11-top-groute: $(DIR_cervia_top_g11)/5_groute.odb
 g11-top-route: $(DIR_cervia_top_g11)/6_route.odb
+g11-top-close: $(DIR_cervia_top_g11)/7_close.odb
 g11-top-gds: $(DIR_cervia_top_g11)/cervia_top.gds
-g11-top-picture: $(DIR_cervia_top_g11)/6_route.png
+g11-top-picture: $(DIR_cervia_top_g11)/7_close.png
 g11: g11-slice-gds g11-top-gds
 
 .PHONY: g11 g11-slice-floorplan g11-slice-gplace g11-slice-place g11-slice-cts g11-slice-groute g11-slice-route \
   g11-slice-abstract g11-slice-gds g11-slice-picture g11-top-floorplan g11-top-gplace g11-top-place g11-top-cts \
-  g11-top-groute g11-top-route g11-top-gds g11-top-picture
+  g11-top-groute g11-top-route g11-top-close g11-top-gds g11-top-picture
 
 # the whole sign-off takes the grade's configurations and layouts too
 GRADE_SIGNOFF_CONFIGS := cervia_slice_g11 cervia_top_g11

@@ -11,6 +11,7 @@ LAYOUT_g11 := $(GRADE_BUILD)
 FINAL_a := 6_route
 FINAL_b := 7_eco
 FINAL_g11 := 6_route
+FINAL_g11_cervia_top := $(FINAL_cervia_top_g11)
 SDC_SUFFIX_a :=
 SDC_SUFFIX_b := _b
 SDC_SUFFIX_g11 :=
@@ -26,6 +27,9 @@ SDC_SUFFIX_a1 :=
 SDC_INFIX_a1 := _g11
 CONFIG_a1 := cervia_top_g11_a1
 SETTINGS_a1 := flow/cervia_top_g11_a1/setup.tcl flow/cervia_top_g11/setup.tcl
+
+# a set's final stage of a level
+handoff_final = $(or $(FINAL_$(1)_$(2)),$(FINAL_$(1)))
 
 # a set's settings for a level, and the build tree of the slice its top is timed on
 handoff_config = $(or $(CONFIG_$(1)),$(2)$(SDC_INFIX_$(1)))
@@ -52,13 +56,13 @@ $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc: constraints/$(2)$(SDC_INFIX_$(1))_func.s
 	@{ grep -v set_driving_cell constraints/$(2)$(SDC_INFIX_$(1))_func.sdc; \
 	  $(if $(SDC_SUFFIX_$(1)),grep -v '^source ' constraints/$(2)_func$(SDC_SUFFIX_$(1)).sdc;) } > $$@
 
-$$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(FINAL_$(1)).odb $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc \
+$$(HANDOFF_VIEWS_$(1)_$(2)) &: $(LAYOUT_$(1))/$(2)/$(call handoff_final,$(1),$(2)).odb $(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc \
   flow/lib/handoff.tcl $(FLOW_COMMON) flow/$(2)/setup.tcl $(SETTINGS_$(1)) \
   $(if $(filter cervia_top,$(2)),$(call handoff_slice_layout,$(1))/cervia_slice/abstract.done)
 	@echo "$(2) stepping $(1) views"
 	@mkdir -p $(3)
 	@for corner in $(SLICE_CORNERS); do \
-	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(call handoff_final,$(1),$(2)) \
 	    CORNER=$$$$corner SDC_FILE=$(HANDOFF_WORK)/$(1)/$(2)/abstract.sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/views_$$$$corner.log; exit 1; }; \
@@ -68,7 +72,7 @@ $$(HANDOFF_SDCS_$(1)_$(2)) &: $$(HANDOFF_VIEWS_$(1)_$(2)) flow/lib/handoff_sdc.t
   $(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(SDC_INFIX_$(1))_$(mode).sdc constraints/$(2)_$(mode)$(SDC_SUFFIX_$(1)).sdc)
 	@echo "$(2) stepping $(1) constraints"
 	@for mode in $(HANDOFF_MODES); do \
-	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(FINAL_$(1)) \
+	  LEVEL=$(2) CONFIG=$(call handoff_config,$(1),$(2)) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(LAYOUT_$(1))/$(2) STAGE=$(call handoff_final,$(1),$(2)) \
 	    MODE=$$$$mode SDC_FILE=constraints/$(2)$(SDC_INFIX_$(1))_$$$${mode}$(SDC_SUFFIX_$(1)).sdc OUT_DIR=$(3) \
 	    $(PNR) flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log 2>&1 \
 	    || { tail -30 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$$$mode.log; exit 1; }; \

@@ -21,7 +21,7 @@ $(foreach case,$(M1_CASES),$(eval $(call m1_case_targets,$(case))))
 
 # the same cases on the routed netlists: release 1.1's top must fail them and
 # the revision laid on every layer must pass them
-G11_LAYOUT_NETLISTS := $(DIR_cervia_top_g11)/6_route.v $(DIR_cervia_slice_g11)/6_route.v
+G11_LAYOUT_NETLISTS := $(DIR_cervia_top_g11)/$(FINAL_cervia_top_g11).v $(DIR_cervia_slice_g11)/6_route.v
 A1_LAYOUT_NETLISTS := $(DIR_cervia_top_g11_a1)/7_spares.v $(DIR_cervia_slice_g11)/6_route.v
 
 define m1_netlist_targets

@@ -7,7 +7,7 @@ slice_views = "build/g11/cervia_slice"
 
 [files]
 synth = "build/g11/cervia_top/synth/cervia_top.v"
-def = "build/g11/cervia_top/6_route.def"
+def = "build/g11/cervia_top/7_close.def"
 gds = "build/g11/cervia_top/cervia_top.gds"
 
 [[mode]]

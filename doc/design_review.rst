@@ -422,8 +422,8 @@ the requirements, without the RTL, and worked each case in a cycle model.
        and launches the write with the ``HWDATA`` that it samples there.
      - high
      - The AHB slave passes no transfer to the bridge at an edge where it
-       sees ``hresetn`` low, so a write cut in its data phase never starts
-       there.
+       sees ``hresetn`` low, so a write cut by ``hresetn`` in the first
+       cycle of its data phase never starts.
      - ``bridge_cut_write`` (``SPARE`` and a slice ``LANE_MAP`` word, with
        other data on the bus from the reset on), which fails on release
        1.3's slave.

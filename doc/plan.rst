@@ -1350,6 +1350,16 @@ must lie within 10 ps of release 1.0's as released at slow, typical and fast
 that brings the arrival nearest, and leaves a tree that comes out late as it
 is.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the bridge's flush of a request withdrawn by ``hresetn``
+and the AHB slave's ``hresetn`` gate (Configuration bridge) to every top.
+Both are top units again, so the slices and their layouts stay those of
+release 1.2. Each top is laid out anew by the same stages and under the
+same drop-in rules as in release 1.3, and stepping B's ECO runs again on the
+new stepping A top.
+
 The metal-only revision (``cervia_top_g11_m1``) and the patch that placed the
-interrupt beside release 1.1's routed logic are not part of release 1.3.
-Their scripts stay in the tree and run at commit 7bffab0.
+interrupt beside release 1.1's routed logic are not part of releases 1.3 and
+1.4. Their scripts stay in the tree and run at commit 7bffab0.

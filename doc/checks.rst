@@ -187,6 +187,10 @@ apart. ``check-survivors`` repeats the proofs, and ``bad-survivors`` gives
 each harness a mutant of the same unit that the testbench catches, which
 must end in a counterexample.
 
+Release 1.4's draw at the tops leaves one more alive, which is not among
+them: ``drained_seen`` taken as 0 at the bridge's exit from RETURN. It is
+neither proved nor caught by a case, and stays listed as open.
+
 For each case, tests/cases/survivors holds the mutation as a patch of the
 RTL, and checks/survivors holds a harness and a proof script.
 checks/survivor_proof.sh applies the patch to a copy of rtl/, renames the

@@ -19,8 +19,9 @@ grade's slice and its top without the repair-budget interrupt, and set
 ``a1`` the grade's shipped top with the interrupt, with the grade's slice
 views beside it. ``make handoff`` (or ``handoff-SET`` for one set) builds
 only what the views need. Stepping A's views are taken from the routed
-database, stepping B's from the database after its ECO, and the shipped
-top's from its database after the spare cells are laid.
+database, stepping B's from the database after its ECO, the grade's top's
+from its database after the closing ECO, and the shipped top's from its
+database after the spare cells are laid.
 
 .. list-table::
    :header-rows: 1
@@ -31,24 +32,28 @@ top's from its database after the spare cells are laid.
    * - 1.0, commit 8cbb1df
      - sets ``a`` and ``b``, as ``make signoff`` wrote them on a clean
        checkout of that commit (run record Release 1.0)
-     - the two faults of Release 1.3 below
+     - the faults of Releases 1.3 and 1.4 below
    * - 1.1, commit ae2c26b
      - set ``g11``, as ``make signoff`` wrote it on a clean checkout of that
        commit (run record Sixth whole sign-off from a clean checkout)
-     - the two faults
+     - the same faults
    * - 1.2, commit 7fb4033
      - none written; its layout is the GDS of ``cervia_top_g11_a1`` from the
        whole run of that commit, and its outline, pins and port timing are
        those of release 1.1's top
-     - the two faults
-   * - 1.3, the commit named in the README
-     - sets ``a``, ``b``, ``g11`` and ``a1``, as ``make signoff`` writes them
+     - the same faults
+   * - 1.3, commit 0be512b
+     - sets ``a``, ``b``, ``g11`` and ``a1``, as ``make signoff`` wrote them
        on a clean checkout of that commit (run record Release 1.3)
+     - the two faults of Release 1.4 below
+   * - 1.4, the commit named in the README
+     - sets ``a``, ``b``, ``g11`` and ``a1``, as ``make signoff`` writes them
+       on a clean checkout of that commit (run record Release 1.4)
      - mended
 
-Each set of release 1.3 replaces the set of the same name, and set ``a1``
-replaces release 1.2's shipped top. The top's LEF is the same file in every
-set of release 1.3, with release 1.0's outline and pins. Its Liberty views
+Each set of release 1.4 replaces the set of the same name, and set ``a1``
+replaces the earlier releases' shipped top. The top's LEF is the same file in
+every set of release 1.4, with release 1.0's outline and pins. Its Liberty views
 keep release 1.0's ports and arcs, with the values of each layout.
 
 .. list-table::
@@ -488,7 +493,7 @@ are frozen. Stepping A is the routed database before the ECO and stepping B
 the database after it. The figures below are those of the change report that
 each ECO run writes, and are the router's own after extraction: release
 1.0's from the run record Fifth whole sign-off from a clean checkout, and
-release 1.3's top from the run record Release 1.3. Release 1.3's slice is
+release 1.4's top from the run record Release 1.4. Release 1.4's slice is
 release 1.0's, byte for byte.
 
 .. list-table::
@@ -497,35 +502,35 @@ release 1.0's, byte for byte.
    * - figure
      - ``cervia_slice``
      - ``cervia_top``, release 1.0
-     - ``cervia_top``, release 1.3
+     - ``cervia_top``, release 1.4
    * - standard cells at stepping A
      - 37,128
      - 9,286
-     - 9,893
+     - 9,221
    * - added, resized, moved
      - 19, 68, 83 (0.46%)
      - none
-     - 10, 12, 0 (0.22%)
+     - 1, 0, 0 (0.01%)
    * - hold buffers, share of cell area, stepping A and B
      - 1.98%, 1.98%
      - 1.34%, 1.34%
-     - 3.92%, 3.94%
+     - 2.36%, 2.36%
    * - worst data transition, stepping A and B
      - 106.4 ps, 88.4 ps
      - 81.5 ps, 81.5 ps
-     - 97.0 ps, 92.2 ps
+     - 81.0 ps, 81.0 ps
    * - pins over 90 ps, stepping A and B
      - 93, 0
      - 0, 0
-     - 13, 2
+     - 0, 0
    * - setup WNS at SS, stepping A and B
      - +36.8 ps, +36.9 ps
      - +23.1 ps, +23.1 ps
-     - +39.0 ps, +39.0 ps
+     - +44.8 ps, +44.8 ps
    * - hold at FF with 10 ps uncertainty, stepping A and B
      - +5.2 ps, +5.2 ps
      - +5.3 ps, +5.3 ps
-     - +3.3 ps, +5.6 ps
+     - +4.3 ps, +5.8 ps
 
 The sign-off of the same run reads stepping B's worst data transition as
 87.0 ps in the slice and 80.5 ps in the top, and its hold at 10 ps
@@ -537,11 +542,9 @@ within 2.43 um of its routed place; 15 of the moved cells are resized ones
 and 68 are neighbours. The ECO stays within the 4% of changed cells, and both
 steppings within the 8% of hold-buffer area, that the specification allows.
 Release 1.0's top needed no change, so its stepping B layout was its
-stepping A layout around the slices' stepping B layouts. Release 1.3's top
-takes 10 hold buffers and 12 resized cells. The router's own extraction
-leaves two of its pins at up to 92.2 ps, and the sign-off reads its worst
-data transition as 87.7 ps with no pin over 90 ps, and its hold at 10 ps
-uncertainty as +4.6 ps.
+stepping A layout around the slices' stepping B layouts. Release 1.4's top
+takes one hold buffer, and the sign-off reads its worst data transition as
+81.7 ps and its hold at 10 ps uncertainty as +5.0 ps.
 
 Speed grade 1.1
 ---------------
@@ -670,7 +673,7 @@ Release 1.2 and the shipped top
 Release 1.2 adds ``IRQ_ENABLE[2]`` and ``IRQ_STATUS[2]``, repair budget
 exceeded, to the grade's top. Software tells the revisions apart by writing
 1 to ``IRQ_ENABLE[2]`` and reading it back: releases 1.0 and 1.1 read 0
-there, releases 1.2 and 1.3 read 1. ``TOP_ID`` and every other register,
+there, releases 1.2 to 1.4 read 1. ``TOP_ID`` and every other register,
 port and cycle behaviour are those of release 1.1, and the ten locked bench
 cases pass on the revision unchanged.
 
@@ -679,10 +682,10 @@ The revision was planned as metal only on the top's spare cells
 too far from the logic that they must tap to meet the 90 ps transition limit
 (Cervia-RA plan, Release 1.2). Nothing of it is handed off.
 
-The shipped top is ``cervia_top_g11_a1``, a full mask set. In release 1.3 it
-is laid out from the revision's netlist by the grade's stages, over the
+The shipped top is ``cervia_top_g11_a1``, a full mask set. Since release 1.3
+it is laid out from the revision's netlist by the grade's stages, over the
 grade's slices, with release 1.0's pins and outline and its mean clock
-arrival within 10 ps of release 1.0's (Release 1.3 below). Its two new flops
+arrival within 10 ps of release 1.0's (Release 1.4 below). Its two new flops
 are scan flops on the top's chains like every other register; the
 synchronizer stages stay off the chains as before. Set ``a1`` holds its
 views.
@@ -690,11 +693,11 @@ views.
 Spare cells of the shipped top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shipped top keeps the grade's eight clusters (0 to 7) and adds 92,
-numbered 8 to 99, of three kinds (Cervia-RA plan, Spare plan by reach).
+The shipped top keeps the grade's eight clusters (0 to 7) and adds 86,
+numbered 8 to 93, of three kinds (Cervia-RA plan, Spare plan by reach).
 build/g11_a1/cervia_top/spare_plan.rpt lists each one's number, place, row
 orientation and kind, and runs/top_a1_spare_plan.txt holds the plan of
-release 1.3's run.
+release 1.4's run.
 
 .. list-table::
    :header-rows: 1
@@ -704,23 +707,23 @@ release 1.3's run.
      - cells, west to east (``spare_N_K``, K from 0)
      - where
    * - tap point
-     - 72 (8 to 79)
+     - 67 (8 to 74)
      - TIELOx1, BUFx2
      - 50 in the solver's and the register block's rows (x 230 to 300 um,
-       y above 105 um), the rest along the south edge of the north strip, in
-       the channel between slices 0 and 1 and beside the record FIFO
+       y above 105 um), 14 along the south edge of the north strip and three
+       at the west end
    * - full cluster
-     - 10 (80 to 89)
+     - 11 (75 to 85)
      - TIELOx1, NAND2x1, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, INVx2,
        XOR2x1, BUFx2, HB1xp67, BUFx6f, DFFHQNx1 (K = 12)
-     - three among the solver and the register block, 89 with an ``hclk``
-       leaf in reach; four along the south edge of the north strip from x 174
-       to 491 um; three along the south edge of the die at the west end
+     - three among the solver and the register block (75, 76, 85), seven
+       along the south edge of the north strip from x 66 to 470 um, and one
+       at the south edge of the die at the west end (77)
    * - hop point
-     - 10 (90 to 99)
+     - 8 (86 to 93)
      - TIELOx1, BUFx6f
-     - the west end, the channel between slices 0 and 1, and the east half of
-       the strip
+     - the west end (87, 91 to 93) and the east half of the strip (86, 88
+       to 90)
 
 Every register output, solver net, decode, reset net and read-path net of
 the top's logic has a spare buffer's input within the reach of its driver at
@@ -757,11 +760,33 @@ an access to the ``clk`` domain could hold ``ahb_hreadyout`` low until
 meets neither. Every top of release 1.3 carries the mend, and nothing else of
 the function changes.
 
-Every top of release 1.3 is a new layout. Its pins are release 1.0's, and
-its LEF is release 1.0's, byte for byte. Its mean clock arrival at the
-registers lies within 10 ps of release 1.0's at each corner, by the project's
-insertion-delay measurement after extraction (figures from the ninth whole
-run):
+Every top of release 1.3 was a new layout with release 1.0's pins and LEF.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two more faults of the configuration bridge (Cervia-RA
+interface, Reset of one domain alone; Cervia-RA design review, B-1 and B-3),
+which every earlier release carries. After ``hresetn`` withdrew a request
+while ``clk`` was stopped one edge after it rose, the ``clk`` side could take
+it from its synchronizer when ``clk`` ran again, with the next access's
+words, and that access then ran twice: a command ended with ERROR although
+it ran, and a counter clear run twice would drop the counts taken between
+the runs. A write cut by ``hresetn`` in the first cycle of its data phase
+could be launched with the ``HWDATA`` of the reset edge. A chip that never
+stops ``clk`` while the AHB master is active, and never resets the AHB
+master alone during a write, meets neither. Every top of release 1.4
+carries the mend, and nothing else of the function changes.
+
+Every top of release 1.4 is a new layout, with release 1.0's pins and LEF.
+The grade's top ends with a closing ECO on its routed database, which
+changes the ``clk`` root buffer to bring the tree's mean arrival back within
+the tolerance, takes hold buffers off the scan outputs and widens the setup
+and hold margins, since flat timing with the slices counts the port budgets
+from an earlier mean arrival than the top alone. Its mean clock arrival at
+the registers lies within 10 ps of release 1.0's at each corner, by the
+project's insertion-delay measurement after extraction (figures from the
+eleventh whole run):
 
 .. list-table::
    :header-rows: 1
@@ -773,34 +798,34 @@ run):
      - ``cervia_top_g11_a1``
    * - ``clk``, slow
      - 453.2 ps
-     - 453.3 ps
-     - 445.6 ps
-     - 447.5 ps
+     - 449.0 ps
+     - 451.8 ps
+     - 444.8 ps
    * - ``clk``, typical
      - 321.6 ps
-     - 324.1 ps
-     - 318.2 ps
-     - 323.5 ps
+     - 325.4 ps
+     - 325.1 ps
+     - 319.6 ps
    * - ``clk``, fast
      - 245.8 ps
-     - 250.3 ps
-     - 246.2 ps
-     - 252.0 ps
+     - 254.5 ps
+     - 252.8 ps
+     - 248.2 ps
    * - ``hclk``, slow
      - 83.2 ps
-     - 74.9 ps
-     - 77.6 ps
-     - 80.3 ps
+     - 80.5 ps
+     - 78.0 ps
+     - 76.4 ps
    * - ``hclk``, typical
      - 58.2 ps
-     - 53.1 ps
-     - 54.6 ps
-     - 56.4 ps
+     - 56.9 ps
+     - 55.1 ps
+     - 54.0 ps
    * - ``hclk``, fast
      - 44.2 ps
-     - 41.0 ps
-     - 41.9 ps
-     - 43.4 ps
+     - 43.9 ps
+     - 42.5 ps
+     - 41.7 ps
 
 Stepping B's top keeps stepping A's clock tree (its frozen check), so its
 arrivals are stepping A's.
@@ -812,18 +837,11 @@ unchanged.
 Open items
 ----------
 
-Every configuration of release 1.3 gives SIGNOFF PASS (run record Release
-1.3). Stepping B's hold uncertainty and transition limit are held by its
+Every configuration of release 1.4 gives SIGNOFF PASS (run record Release
+1.4). Stepping B's hold uncertainty and transition limit are held by its
 constraints rather than by the locked limits, and stand in signoff/pending
 with their figures. The metal-only form of release 1.2
 (``cervia_top_g11_m1``) gave SIGNOFF OPEN on electrical and slack, both from
-the patch's long nets to the spare clusters, and is not handed off. Release 1.3's bridge takes a request that ``hresetn`` withdrew while
-``clk`` was stopped from its ``clk``-side synchronizer when ``clk`` runs
-again, and can then run the next access twice. Its AHB slave launches a
-write whose data phase ends at the edge where it sees ``hresetn`` low with
-the ``HWDATA`` of that edge. The RTL at commit 22d73e5 mends both (Cervia-RA
-design review, B-1 and B-3), but no top has yet been signed off with the
-mend: its layouts were built, not signed off (run record Release 1.4, work
-in progress), and the grade's top then missed setup by 6.6 ps in the
-flow's own timing. Release 1.3's views and GDS are the ones to use until
-then.
+the patch's long nets to the spare clusters, and is not handed off. One
+mutant of the bridge's flush survives the tops' own benches and has neither
+a case nor a proof, and stays listed as open.

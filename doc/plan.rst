@@ -1360,6 +1360,19 @@ release 1.2. Each top is laid out anew by the same stages and under the
 same drop-in rules as in release 1.3, and stepping B's ECO runs again on the
 new stepping A top.
 
+The grade's top then takes a closing ECO on its routed database (7_close).
+Flat timing with the slices counts each port budget from the mean arrival of
+all registers, which the slices' registers bring 10 to 20 ps before the
+top's own, so the top alone must keep wider margins than its own timing
+asks: 35 ps of setup on every endpoint, and 12 ps of hold with ``rec_ready``
+arriving 25 ps earlier than its budget. In rounds that are each placed,
+routed and extracted, the ECO gives the ``clk`` root buffer the master that
+brings the routed tree's mean arrival nearest release 1.0's (or a delay cell
+ahead of it) where the tree is over 5 ps early, takes off the scan outputs
+the slowest hold buffer while setup there is under 35 ps and FF hold keeps
+40 ps, and repairs setup and hold by sizing and buffering without moving
+placed cells.
+
 The metal-only revision (``cervia_top_g11_m1``) and the patch that placed the
 interrupt beside release 1.1's routed logic are not part of releases 1.3 and
 1.4. Their scripts stay in the tree and run at commit 7bffab0.

@@ -89,3 +89,19 @@ release_1_4_bridge_flush_top,6_route,44.8,0.0,9.3,,0,1142
 release_1_4_bridge_flush_top_b,7_eco,44.8,0.0,5.8,,0,1142
 release_1_4_bridge_flush_top_g11,6_route,-6.6,-19.6,6.7,,0,1369
 release_1_4_bridge_flush_top_g11_a1,6_route,53.9,0.0,5.6,,0,1309
+tenth_whole_signoff_slice,signoff,47.1,0.0,9.7,0,0,4362
+tenth_whole_signoff_top,signoff,95.9,0.0,9.4,0,0,1146
+tenth_whole_signoff_slice_b,signoff,47.1,0.0,4.7,0,0,4363
+tenth_whole_signoff_top_b,signoff,95.9,0.0,5.0,0,0,1146
+tenth_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
+tenth_whole_signoff_top_g11,signoff,52.2,0.0,9.0,0,0,1374
+tenth_whole_signoff_top_g11_a1,signoff,55.8,0.0,5.9,0,0,1340
+tenth_whole_flat_top_g11,flat,-21.5,,-0.8,,,
+release_1_4_close_root_scan_hold,7_close,17.7,0.0,12.8,,0,1373
+release_1_4_close_root_scan_hold_flat,flat,-5.2,,,,,
+release_1_4_close_setup_margin,7_close,35.2,0.0,12.8,,0,1373
+release_1_4_close_setup_margin_flat,flat,12.6,,-0.8,,,
+release_1_4_close_early_input,7_close,10.8,0.0,12.8,,0,1374
+release_1_4_close_every_round_routed,7_close,10.4,0.0,12.8,,0,1374
+release_1_4_close_every_round_routed_signoff,signoff,14.2,0.0,12.5,0,,1374
+release_1_4_close_every_round_routed_flat,flat,12.5,,5.8,,,

@@ -43,64 +43,64 @@ cervia_slice_g11,timed_endpoints,21588
 cervia_slice_g11,wire_length_um,207529
 cervia_top,bench_beats_per_kcycle,1000
 cervia_top,bench_cycles,69242
-cervia_top,cell_area_um2,1176.43
+cervia_top,cell_area_um2,1146.24
 cervia_top,core_area_um2,86388.2
 cervia_top,die_area_um2,89846.4
-cervia_top,excepted_endpoints,572
+cervia_top,excepted_endpoints,584
 cervia_top,exceptions,18
-cervia_top,hold_slack_ns,0.00891
+cervia_top,hold_slack_ns,0.009388
 cervia_top,max_delays_ns,1
 cervia_top,period_ns,1
-cervia_top,power_mw,193.365
-cervia_top,setup_slack_ns,0.051126
-cervia_top,synth_cells,4417
-cervia_top,timed_endpoints,8166
-cervia_top,wire_length_um,130922
+cervia_top,power_mw,193.344
+cervia_top,setup_slack_ns,0.09587
+cervia_top,synth_cells,4488
+cervia_top,timed_endpoints,8186
+cervia_top,wire_length_um,130969
 cervia_top_b,bench_beats_per_kcycle,1000
 cervia_top_b,bench_cycles,69242
-cervia_top_b,cell_area_um2,1177.04
+cervia_top_b,cell_area_um2,1146.29
 cervia_top_b,core_area_um2,86388.2
 cervia_top_b,die_area_um2,89846.4
-cervia_top_b,excepted_endpoints,572
+cervia_top_b,excepted_endpoints,584
 cervia_top_b,exceptions,18
-cervia_top_b,hold_slack_ns,0.004594
+cervia_top_b,hold_slack_ns,0.005047
 cervia_top_b,max_delays_ns,1
 cervia_top_b,period_ns,1
-cervia_top_b,power_mw,193.365
-cervia_top_b,setup_slack_ns,0.051125
-cervia_top_b,synth_cells,4417
-cervia_top_b,timed_endpoints,8166
-cervia_top_b,wire_length_um,130940
+cervia_top_b,power_mw,193.344
+cervia_top_b,setup_slack_ns,0.095927
+cervia_top_b,synth_cells,4488
+cervia_top_b,timed_endpoints,8186
+cervia_top_b,wire_length_um,130969
 cervia_top_g11,bench_beats_per_kcycle,1000
 cervia_top_g11,bench_cycles,75339
-cervia_top_g11,cell_area_um2,1293.48
+cervia_top_g11,cell_area_um2,1374.11
 cervia_top_g11,core_area_um2,86388.2
 cervia_top_g11,die_area_um2,89846.4
-cervia_top_g11,excepted_endpoints,572
+cervia_top_g11,excepted_endpoints,584
 cervia_top_g11,exceptions,18
-cervia_top_g11,hold_slack_ns,0.009935
+cervia_top_g11,hold_slack_ns,0.012461
 cervia_top_g11,max_delays_ns,0.909
 cervia_top_g11,period_ns,0.909
-cervia_top_g11,power_mw,205.769
-cervia_top_g11,setup_slack_ns,0.0398
-cervia_top_g11,synth_cells,4424
-cervia_top_g11,timed_endpoints,8166
-cervia_top_g11,wire_length_um,134682
+cervia_top_g11,power_mw,205.914
+cervia_top_g11,setup_slack_ns,0.014222
+cervia_top_g11,synth_cells,4447
+cervia_top_g11,timed_endpoints,8186
+cervia_top_g11,wire_length_um,136460
 cervia_top_g11_a1,bench_beats_per_kcycle,1000
 cervia_top_g11_a1,bench_cycles,75339
-cervia_top_g11_a1,cell_area_um2,1332.48
+cervia_top_g11_a1,cell_area_um2,1339.97
 cervia_top_g11_a1,core_area_um2,86388.2
 cervia_top_g11_a1,die_area_um2,89846.4
-cervia_top_g11_a1,excepted_endpoints,572
+cervia_top_g11_a1,excepted_endpoints,584
 cervia_top_g11_a1,exceptions,18
-cervia_top_g11_a1,hold_slack_ns,0.007193
+cervia_top_g11_a1,hold_slack_ns,0.005887
 cervia_top_g11_a1,max_delays_ns,0.909
 cervia_top_g11_a1,period_ns,0.909
-cervia_top_g11_a1,power_mw,205.981
-cervia_top_g11_a1,setup_slack_ns,0.058306
-cervia_top_g11_a1,synth_cells,4443
-cervia_top_g11_a1,timed_endpoints,8174
-cervia_top_g11_a1,wire_length_um,131928
+cervia_top_g11_a1,power_mw,205.999
+cervia_top_g11_a1,setup_slack_ns,0.055846
+cervia_top_g11_a1,synth_cells,4456
+cervia_top_g11_a1,timed_endpoints,8194
+cervia_top_g11_a1,wire_length_um,132548
 cervia_top_g11_m1,bench_beats_per_kcycle,1000
 cervia_top_g11_m1,bench_cycles,75339
 cervia_top_g11_m1,cell_area_um2,1255.62

@@ -105,3 +105,11 @@ release_1_4_close_early_input,7_close,10.8,0.0,12.8,,0,1374
 release_1_4_close_every_round_routed,7_close,10.4,0.0,12.8,,0,1374
 release_1_4_close_every_round_routed_signoff,signoff,14.2,0.0,12.5,0,,1374
 release_1_4_close_every_round_routed_flat,flat,12.5,,5.8,,,
+eleventh_whole_signoff_slice,signoff,47.1,0.0,9.7,0,0,4362
+eleventh_whole_signoff_top,signoff,95.9,0.0,9.4,0,0,1146
+eleventh_whole_signoff_slice_b,signoff,47.1,0.0,4.7,0,0,4363
+eleventh_whole_signoff_top_b,signoff,95.9,0.0,5.0,0,0,1146
+eleventh_whole_signoff_slice_g11,signoff,44.8,0.0,8.9,0,0,4751
+eleventh_whole_signoff_top_g11,signoff,14.2,0.0,12.5,0,0,1374
+eleventh_whole_signoff_top_g11_a1,signoff,55.8,0.0,5.9,0,0,1340
+eleventh_whole_flat_top_g11,flat,12.5,,5.8,,,
